@@ -1,0 +1,103 @@
+Design review record
+====================
+
+The plan was reviewed twice before the RTL was written, each time by reading the requirements and the plan and working concrete cases through them. Every finding below holds for the plan as it then stood. The fix is in the specification, and the last column names the case, check or run that covers it. Case names are those of the test plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The enable is high in one cycle and low in the next. The SRAMs read at the first edge, the array is gated at the second, and the SRAM model drives X one time unit after every edge, so the step is lost on all nine macros at every stall.
+     - serious
+     - ``read_enable`` drives ``csb1`` and the read descriptors, and ``advance`` is ``read_enable`` one cycle later, so every read is followed by exactly one capture.
+     - cases ``random1``, ``random2``, ``credits`` (stalls in the cycle after reads) against the model, on RTL and netlists
+   * - R2
+     - With the systolic skew, at K of 6 the first column of the next block overwrites its shadow before the last column of the current block is written, so no whole row is ever available, and stalling to protect it deadlocks.
+     - serious
+     - Diagonal drain: lane c reads row r in the cycle after PE(r,c) writes its shadow, and ``deskew`` realigns the lanes.
+     - cases ``k6``, ``k7``, ``k8``, ``fullrate6`` with a different sum in every PE; the bench's own scoreboard checks every beat
+   * - R3
+     - A layer is followed at once by the next layer's configuration and weights. Readiness followed only the store pointers, so the last tile ran with the new K and weights and drained with the new shift and map.
+     - serious
+     - Configuration packets and weight headers wait at the head of the refill buffer until the block is empty.
+     - case ``layers``
+   * - R4
+     - Revised revision: a layer of 512 steps uses address bit 8, which is also the bank, so the next layer's packet overwrites its later passes.
+     - serious
+     - A both-banks register set by the configuration; every weight packet then waits as in the base revision.
+     - ECO test plan (not built yet)
+   * - R5
+     - Choosing ROWS to reach a cell count can give 5 rows (40 MACs per cycle) or 7 (7 beats per block cannot leave in K = 6 cycles).
+     - serious
+     - ROWS is 6. A cell count far from the estimate corrects the estimate.
+     - case ``workload`` (macs_per_cycle 48.0); cell count of the first placement in runs/
+   * - R6
+     - An "all rows present" flag waits for the third beat of a step, so the first word reaches the array 6 to 7 cycles after its pins.
+     - serious
+     - Per-row readiness with the row skew; row 0 issues a step as soon as its own word is stored.
+     - case ``latency``: the first beat of a first tile leaves exactly 17 cycles after the accepting edge of the tile's last word of row 0
+   * - R7
+     - The macro stack needs about 1,930 to 1,980 um of core height, against 1,903 first stated, and the channel above the activation block was too narrow for its read nets.
+     - serious
+     - Core of about 2,860 by 1,980 um, 110 um channel above the activation block.
+     - floorplan check script; global-route congestion at the first placement
+   * - R8
+     - Refill registers in the die's north-west corner are about 3.3 mm of trunk from the clock pin, so port skew rules pad the whole tree to 3.0 ns.
+     - serious
+     - Port registers in the control region, clock pin at x 1,500, designed trunk.
+     - insertion-delay script at every corner; signoff clock latency and port skew
+   * - R9
+     - The plan misstated the SRAM pin faces (``addr1`` spans three faces; the 512-word macro has ``clk0`` on the west face).
+     - minor
+     - Pin-face table from the LEF; 40 um north margin above the weight band.
+     - floorplan check script (macro pin faces against placed orientation)
+   * - R10
+     - met4 straps over the macros would land on the SRAMs' met4 pins and obstruction.
+     - minor
+     - met4 straps stop at the macro halos; only met5 crosses the macros.
+     - signoff routing and grid checks on the first routed database
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - K = 6, P = 4, last tile of a layer. Row 0 finds no next tile at step 24 and the enable, an AND over all rows, stops the array while PE(5,7) still needs 12 steps. The next configuration waits for the last result, so neither side moves, and at a frame end the last results stay inside.
+     - serious
+     - Row 0 never stalls: with no stored word it issues a bubble, so the array drains. A tile that arrives meanwhile starts at the first cycle in which its row 0 word is stored.
+     - cases ``layers`` (frame end with nothing behind it) and ``k6``
+   * - 2
+     - Reserving a block's 6 credits at its end hangs the array at K of 6 to 10, because the first beat of a block needs PE(0,7), which finishes only after the stall point.
+     - serious
+     - A credit is taken as each beat enters the result register; with no credit the array and the whole drain stall together.
+     - cases ``fullrate6`` (one beat per cycle at K = 6) and ``credits``
+   * - 3
+     - Revised revision: the bank of the next layer's weights is in its configuration, which waits for the end of the current layer, and a small running layer is not protected from a large next one.
+     - serious
+     - A bank bit and a both-banks bit in the header of every weight packet (reserved in the base revision), and in the configuration; a both-banks packet waits until the block is empty.
+     - ECO test plan (not built yet)
+   * - 4
+     - A reset while the receiver holds beats restarts the credit counter at 8 although fewer entries are free, so beats are lost and the counter later exceeds its true limit.
+     - serious
+     - ``rst_n`` stays low until the receiver has returned every outstanding credit; credits are ignored during reset and the counter restarts at 8.
+     - case ``reset`` with a receiver that is not reset
+   * - 5
+     - A stall during the diagonal drain mixes bytes of different pixels if requant and deskew do not stall with the array.
+     - serious
+     - Every register from the store outputs to the reorder register advances only with ``advance``.
+     - cases ``random1``, ``random2``, ``credits``

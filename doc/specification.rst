@@ -1,0 +1,287 @@
+Huningue-SSA specification
+==========================
+
+Huningue-SSA is the sparse INT8 systolic array of the camera inference chip. It is one flat sky130hd block with nine SRAM macros, closed at 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge, keeps activations and weights in SRAM, runs a 6 by 8 output-stationary array of multiply-accumulate cells, and sends requantized INT8 results out of its east edge under credit flow control. The ports and packet formats are in the interface note. This document gives the cycle schedule, the units, and the floorplan, clock and power plans with the sizes and margins derived from them.
+
+Function
+--------
+
+A layer has K packed channel groups per pixel (6 to 128) and P filter passes of 8 filters (P x K at most 512 weight steps). A tile holds 6 pixels, one for each array row, by K words. A word is four INT8 channels of one group. A weight step holds, for each of the 8 filter columns, an INT8 weight and a 2-bit index that picks one of the word's four channels. Each processing element PE(r,c) therefore computes a 4:1 sparse dot product of pixel r with filter column c over the K groups, at 24 bits.
+
+Each tile is used for P passes. A pass of K steps over one tile is a block, and each block gives 6 result beats of 8 outputs, after requantization and reordering into the next layer's channel order.
+
+Throughput is 48 multiply-accumulates per cycle while blocks follow each other without a stall, that is one block every K cycles. A tile takes 3K refill beats and is used for P x K cycles, so with P of 3 or more (a layer of 24 filters or more) a continuous refill stream keeps the array busy. The requirement asks for 32 filters (P = 4) or more.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - cells (estimate)
+   * - ``refill_port``
+     - two-entry refill buffer, packet decode, configuration registers, layer boundary interlock
+     - 1,200
+   * - ``act_store``
+     - six ``sram_256x32`` wrappers, write steering, tile slots, per-row read descriptors
+     - 1,000
+   * - ``weight_store``
+     - three ``sram_512x32`` wrappers, weight write and read addressing, column skew registers
+     - 800
+   * - ``advance_ctrl``
+     - the read enable, the array-advance enable and the status that they are built from
+     - 300
+   * - ``pe_array``, ``pe``
+     - 6 x 8 processing elements with one clock gate each
+     - 48 x 600
+   * - ``requant``
+     - eight lanes of diagonal read, round, shift, clamp and ReLU
+     - 2,400
+   * - ``deskew``
+     - lane c delayed by 7 - c steps
+     - 300
+   * - ``reorder``
+     - 8 x 8 byte gather by the output channel map
+     - 400
+   * - ``result_port``
+     - result registers and the credit counter
+     - 400
+   * - ``clock_gate``, ``reset_sync``, ``sram_256x32``, ``sram_512x32``
+     - wrappers of ``sky130_fd_sc_hd__sdlclkp``, the two-stage reset synchronizer, and the two SRAM macros
+     - 150
+
+Cycle schedule
+--------------
+
+This section is the reference for the RTL, the model and the testbench. Edge t is a rising edge of ``clk`` and cycle t the period after it. A register "at edge t" takes its new value at that edge.
+
+Enables
+~~~~~~~
+
+Two one-bit signals drive the array:
+
+* ``read_enable`` in cycle t means that the SRAM read ports of the array are clocked at edge t+1, and the data that they return is captured by the array at edge t+2.
+* ``advance`` in cycle t means that every array and drain register is clocked at edge t+1. It is the value of ``read_enable`` one cycle earlier, held in replicated registers.
+
+So every read is followed by exactly one capture, and the SRAM output is never captured after an edge at which it was not read (the kit's SRAM model drives its read data to X one time unit after every rising edge).
+
+``read_enable`` in cycle t is the AND of:
+
+* for each row r from 1 to 5, ``row_ready[r]``: row r's read descriptor is a bubble, or its word is stored (written at edge t or earlier);
+* ``credit_ready``: if the reorder register will hold a valid beat in cycle t+1, the credit counter in cycle t+1 will be above 0.
+
+Row 0 never stalls the array (see below). ``credit_ready`` looks one cycle ahead because the beat in the reorder register in cycle t+1 enters the result register at edge t+2 when ``advance`` is high in cycle t+1. Both its terms are computed for the case that the drain advances at edge t+1 and the case that it holds, and ``advance`` picks one.
+
+During reset both enables are 0.
+
+Row reads
+~~~~~~~~~
+
+Each row has a read descriptor: valid, tile slot, step. Row 0's descriptor is decided in each cycle; rows 1 to 5 hold registers. At each edge that follows a cycle with ``read_enable`` high, row r's SRAM is read at its descriptor (if valid), and the descriptors shift, row r taking row r-1's. Row r thus reads exactly what row 0 read r reads earlier, which gives the activation skew of r steps without registers.
+
+Row 0 walks through the stored tiles in order: for each tile, passes 0 to P-1, and in each pass steps 0 to K-1. In cycle t its descriptor is its next step if row 0's word for that step is stored (written at edge t or earlier). Otherwise it is a bubble: the array still advances, carrying an invalid step. Bubbles let the last blocks of a layer drain when no further tile comes, and let a tile start as soon as its first word is stored.
+
+The SRAM pins follow the descriptors: ``csb1`` of row r is low in cycle t exactly when ``read_enable`` is high and the descriptor is valid, and ``addr1`` is ``{slot, step}``.
+
+Weight reads
+~~~~~~~~~~~~
+
+The weight SRAMs are read together with row 0, at address ``p x K + s`` of row 0's step (pass p, step s), and only for a valid step. Column c's weight then passes through c skew registers before it enters PE(0,c), so that PE(r,c) pairs step s of row r with step s of column c. Each weight carries three markers (valid, first step of a block, last step of a block). A bubble enters with all markers 0 and zero data, and so does a bubble's activation word.
+
+Processing element
+~~~~~~~~~~~~~~~~~~
+
+All registers below are clocked only when ``advance`` is high, through the PE's clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - next value
+   * - operand
+     - activation word (32), weight (8), index (2), valid, first, last
+     - from the west and north neighbours, or the store for column 0 and row 0; passed on east and south
+   * - multiply
+     - product (16), valid, first, last
+     - selected INT8 channel times the signed weight, 0 for an invalid step
+   * - accumulate
+     - sum (24), shadow (24), shadow-full flag
+     - sum becomes product plus (0 at a first step, else the sum); at a last step the new sum is also copied into the shadow; the flag is 1 after an edge that wrote the shadow and 0 after any other enabled edge
+
+With operand registers at edge e, step s of PE(r,c) reaches operand registers at enabled edge ``e(s) + r + c``, the product one enabled edge later, and the sum and shadow one more. Multiply and accumulate are separate stages because a mux4 or a full adder takes about 1.2 ns at the slow corner.
+
+Diagonal drain
+~~~~~~~~~~~~~~
+
+Lane c of ``requant`` reads, in each enabled cycle, the one shadow of column c whose flag is set (rows of one block set it in consecutive enabled cycles, row 0 first). It then takes 3 enabled edges: lane register, round and shift, clamp and ReLU. ``deskew`` delays lane c by 7 - c enabled edges, so the 8 lanes of one row meet. ``reorder`` gathers the bytes by the map into its register, and the next enabled edge moves the beat into the result register (``result_valid`` high for one cycle) and takes a credit.
+
+Counted in enabled edges after the edge at which row 0 reads the last step of a block (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 1
+     - PE(0,0) operand registers
+   * - 1 + r + c
+     - PE(r,c) operand registers
+   * - 3 + r + c
+     - PE(r,c) shadow written
+   * - 4 + r + c
+     - lane c register holds row r
+   * - 6 + r + c
+     - lane c requantized
+   * - 13 + r
+     - all lanes of row r aligned after ``deskew``
+   * - 14 + r
+     - ``reorder`` register holds beat r
+   * - 15 + r
+     - beat r in the result register
+
+So beat r of a block leaves 15 + r enabled edges after row 0's read of the block's last step, and the last beat of a block (r = 5) leaves after 20. For a first block started by an activation beat accepted at edge A with an empty buffer, no wait and no stall, the beat is written at edge A+1, row 0 reads it at edge A+2 and the word enters PE(0,0) at edge A+3, within the 5 cycles that the requirement allows.
+
+Because a block is at least K = 6 enabled steps long, lane c never sees two shadows of column c flagged in one cycle. A whole row is never read at once: at K of 6 or 7, column 0 of the next block overwrites its shadow before column 7 of the current block is written.
+
+Every register from the store outputs to the reorder register advances only with ``advance``. A stall therefore keeps the diagonal intact, and a result beat is issued at most once per enabled step.
+
+Refill buffer and layer boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The refill buffer has two entries. A beat is accepted at edge t+1 when ``refill_valid`` and ``refill_ready`` are high in cycle t. ``refill_ready`` is a register, whose next value is 1 when ``count - taken + refill_ready`` is at most 1, where count is the number of entries in cycle t and taken is 1 if the head is taken at edge t+1. This allows one beat per cycle while the head is taken in every cycle, without a path from ``refill_valid`` to ``refill_ready``.
+
+The head is taken at edge t+1 according to its type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - head in cycle t
+     - taken at edge t+1 when
+     - effect at edge t+1
+   * - configuration
+     - the block is empty in cycle t
+     - K, P, shift, ReLU and map registers loaded
+   * - weight header
+     - the block is empty in cycle t
+     - weight write address set to 0
+   * - weight, first beat of a step
+     - always
+     - weights held in a register
+   * - weight, second beat of a step
+     - always
+     - the three weight SRAMs written at the write address, which then counts up
+   * - activation, first beat of a tile
+     - the tile's slot is free in cycle t
+     - the slot becomes allocated; rows 0 and 1 written at step 0
+   * - other activation beat
+     - always
+     - rows 2k and 2k+1 written at step s of the slot; after beat 3K-1 the tile is complete and the next tile goes to the other slot
+   * - reserved
+     - always
+     - dropped
+
+A weight beat is a header if it follows reset or a beat with ``refill_last`` high. The block is empty in cycle t when both tile slots are free and no valid step or result beat is held in any register from the SRAM read to the reorder register. Tiles go to slots 0, 1, 0, 1 and so on from reset. A slot is freed at the edge at which row 5 reads the last step of the tile's last pass.
+
+These rules close the layer boundary: the next layer's configuration and weights wait until the current layer's last beat has entered the result register, and because the stored tiles drain with bubbles behind them, the wait always ends.
+
+Credits
+~~~~~~~
+
+The counter is 8 after reset. ``result_credit`` goes into a register at each edge. At each edge the counter becomes ``min(8, counter - taken + returned)``, where taken is 1 if a beat enters the result register at that edge and returned is the credit register's value before the edge. ``credit_ready`` keeps a beat in the reorder register, and the whole array with it, while the counter is 0. Reserving credits at block ends instead would hang the array at K of 6 to 10, because the first beat of a block leaves only after its row 0 has crossed all eight columns.
+
+Reset
+~~~~~
+
+``rst_n`` is asynchronous. ``reset_sync`` asserts the internal reset at once and releases it at the second rising edge of ``clk`` after ``rst_n`` rises. Control registers (buffer, counters, descriptors, markers, flags, credits, result register) are reset asynchronously by it; data registers have no reset and are only used under a valid marker.
+
+The minimum length of ``rst_n`` low is 32 cycles with the clock running. It covers the synchronizer (2 cycles) and the 21 enabled edges from a store read to the result register, rounded up, so that a 4-state simulation from reset has every pipeline stage either reset or overwritten before its data is used. ``rst_n`` must also stay low until the result receiver has freed every entry and returned its last credit, because the credit counter restarts at 8 and ignores credits during reset.
+
+Revised revision
+~~~~~~~~~~~~~~~~
+
+The ECO after netlist freeze lets the next layer's weights load while the array runs. The weight store is two banks of 256 steps, and address bit 8 is the bank.
+
+* The configuration's bank bit names the bank that the layer reads, and its both-banks bit says that the layer's P x K is above 256. Two new registers hold them (active bank, both banks), loaded with the rest of the configuration.
+* A weight header that names one bank, different from the active bank, while the running layer uses one bank, is taken at once, and its steps are written at ``{bank, n}`` while the array runs. Any other weight header (the active bank, or both banks, or a running layer on both banks) waits until the block is empty, as in the base revision.
+* The array reads ``{active bank, p x K + s}``, or ``p x K + s`` for a layer on both banks.
+
+The sender then places a layer's weight packet before its configuration packet: ``[A config][A weights][A tiles][B weights][B config][B tiles]``. A both-banks flag in the weight header, and not only in the configuration, prevents a large next layer from overwriting the running layer's half (second design review, case 3).
+
+Timing budget
+-------------
+
+At ss_100C_1v60 in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - register to register
+     - 13.333 - 0.4 uncertainty = 12.93 ns, less 5% derate: about 12.3 ns of logic and wire
+   * - refill inputs and ``refill_ready``
+     - 13.333 - 8.7 - 0.4 = 4.2 ns inside, covering about 1.5 mm of repeated wire to the control region
+   * - result outputs and ``result_credit``
+     - 13.333 - 6.0 - 0.4 = 6.9 ns inside
+   * - SRAM read
+     - data about 0.5 ns after the falling edge (6.67 ns) on the typical-only view with 10% derate, leaving about 5.3 ns to the capturing register (estimate)
+   * - the enable loop
+     - descriptor and write state, compare, AND over 7 terms, distribution over up to 1.9 mm to 9 ``csb1`` pins and the descriptor registers: about 5 ns
+   * - clock insertion
+     - at most 3.0 ns at every corner, estimated at 2.2 to 2.6 ns at ss
+
+The SRAM views are typical only, so every figure that rests on them is an estimate. The kit's older 32x256 macro has a 100 C view with read delays of 5.9 to 7.8 ns after the falling edge, so the SRAM read path is the first to recheck if slower views appear.
+
+Floorplan
+---------
+
+The die is near 1.5 to 1 wide, with the core 10 um inside it. The core is sized so that standard cells, taps and macros fill 46% of it at the floorplan stage. The macros take 1.998 mm2 (six 479.78 x 397.5 um and three 683.1 x 416.54 um). The macro stack below needs a core height of about 1,980 um, and the width follows from the measured cell area: at 0.55 mm2 of cells and taps, 46% gives a core of about 2,860 by 1,980 um (5.66 mm2, 1.44 to 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place (core coordinates, um)
+     - orientation
+   * - activation SRAMs, rows 0 to 5
+     - two columns at x 40 and 600, three levels at y 60, 537.5 and 1,015; rows 0 and 1 on the top level, 4 and 5 at the bottom
+     - R0
+   * - weight SRAMs 0 to 2
+     - a north band at y 1,523, x 600, 1,363 and 2,126
+     - MX, read pins toward the array
+   * - control region (refill buffer, enable loop, store pointers)
+     - x 1,120 to 1,350, y 1,000 to 1,410, with room left for the ECO
+     -
+   * - array
+     - x 1,350 to 2,250, y 420 to 1,420, rows north to south, columns west to east
+     -
+   * - ``requant`` and ``deskew``
+     - below the array
+     -
+   * - ``reorder`` and ``result_port``
+     - east of the array, result pins on the east edge at y 250 to 750
+     -
+   * - pins
+     - refill on the west edge at y 1,500 to 1,900; clock at x 1,500 on the south edge with reset and scan
+     -
+
+Channels between macros are 80 um; 110 um above the activation block (read data of rows 0 and 1, the west weight SRAM's read data and the refill bus), 60 um below the bottom level and 40 um above the weight band (the weight write bus and read address bits 7 and 8 under MX). Channels hold only buffers, by soft placement blockages. Every SRAM has pins on all four faces, so none is placed flush with the core edge. Channel widths are confirmed by the global-route congestion of the first placement and then frozen.
+
+Clocking
+--------
+
+One clock, ``clk``, in two modes: ``func`` at 13.333 ns and ``shift`` at 40 ns. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and 1 in ``shift`` by case analysis. Clock gates are ``sdlclkp`` cells with SCE on ``scan_en``, so every register shifts.
+
+The clock pin is on the south edge at x 1,500. The farthest sinks are the weight SRAMs' clock pins in the north-east, about 2.8 mm of trunk, and the top activation level at about 2.4 mm. At roughly 0.8 ns per mm of buffered met3/met4 trunk at ss plus 0.5 ns of leaf buffering, insertion is estimated at 2.2 to 2.6 ns at ss and about 1.2 ns at ff, against the limit of 3.0 ns. The tree has a designed trunk of strong clock buffers, and SRAM clock pins are balanced to the registers that drive and capture them.
+
+Scan has eight chains, balanced to within one register, stitched by location after global placement, ending on the south edge. No chain ends on the reset synchronizer's first stage. The SRAMs are not on chains.
+
+Power
+-----
+
+Nets ``VDD`` and ``VSS``. Followpin rails on met1 and vertical met4 straps over the standard-cell area stop at the macro halos, because the SRAMs' met4 obstruction covers almost the whole macro. Horizontal met5 straps cross the whole core, macros included, and reach the SRAMs' met4 ring stripes through via4. SRAM pins ``vccd1`` and ``vssd1`` connect to ``VDD`` and ``VSS``. The met5 straps are the block's power pins. Signals route on met1 to met4.
+
+Static IR drop is limited to 3% of the supply per rail, with 8 mW per SRAM macro.
