@@ -114,7 +114,7 @@ Types
      - reserved
      - each beat is accepted and dropped
 
-Packets must not interleave, and every beat of a packet has the packet's type. ``refill_last`` marks the last beat of a weight packet and is required there. On configuration and activation beats ``refill_last`` is not used, because their length is fixed (a configuration is one beat, a tile is 3K beats), but the sender should set it on the last beat.
+Packets must not interleave, and every beat of a packet has the packet's type. ``refill_last`` must be high on the last beat of every packet and low on every other beat. The block uses it only to find weight headers: a weight beat is a header when it is the first beat taken after reset or follows a taken beat with ``refill_last`` high. Configuration and activation packets have a fixed length (one beat, and 3K beats), and the block counts their beats. A sender that leaves ``refill_last`` low at the end of a configuration or tile misframes the weight packet that follows.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
