@@ -52,6 +52,8 @@ Units
      - wrappers of ``sky130_fd_sc_hd__sdlclkp``, the two-stage reset synchronizer, and the two SRAM macros
      - 150
 
+The first synthesis (ABC's area script, no adder map, kept hierarchy) counts 63,400 cells against the plan's 37,000, because every adder becomes a carry tree, which the PE's 24-bit accumulate needs in order to fit the period. Area grows far less than the count (0.42 mm2 before scan). The estimates above are kept per unit, and the planned size of the block is corrected to about 64,000 cells. ROWS stays 6.
+
 Cycle schedule
 --------------
 
@@ -238,7 +240,7 @@ The SRAM views are typical only, so every figure that rests on them is an estima
 Floorplan
 ---------
 
-The die is near 1.5 to 1 wide, with the core 10 um inside it. The core is sized so that standard cells, taps and macros fill 46% of it at the floorplan stage. The macros take 1.998 mm2 (six 479.78 x 397.5 um and three 683.1 x 416.54 um). The macro stack below needs a core height of about 1,980 um, and the width follows from the measured cell area: at 0.55 mm2 of cells and taps, 46% gives a core of about 2,860 by 1,980 um (5.66 mm2, 1.44 to 1).
+The die is near 1.5 to 1 wide, with the core 10 um inside it. The core is sized so that standard cells, taps and macros fill 46% of it at the floorplan stage. The macros take 1.998 mm2 (six 479.78 x 397.5 um and three 683.1 x 416.54 um). The macro stack below needs a core height of about 1,980 um, and the width follows from the measured cell area. The plan assumed 0.55 mm2 of cells and a core of 2,860 by 1,980 um. The first synthesis gives 0.46 mm2 once every flip-flop is counted at the size of its scan twin, so 46% gives a core of 2,764 by 1,980 um (5.47 mm2, 1.40 to 1), and the weight band moves 85 um west to keep its 40 um east margin.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +252,7 @@ The die is near 1.5 to 1 wide, with the core 10 um inside it. The core is sized 
      - two columns at x 40 and 600, three levels at y 60, 537.5 and 1,015; rows 0 and 1 on the top level, 4 and 5 at the bottom
      - R0
    * - weight SRAMs 0 to 2
-     - a north band at y 1,523, x 600, 1,363 and 2,126
+     - a north band at y 1,523, x 515, 1,278 and 2,041
      - MX, read pins toward the array
    * - control region (refill buffer, enable loop, store pointers)
      - x 1,120 to 1,350, y 1,000 to 1,410, with room left for the ECO

@@ -138,3 +138,18 @@ The model takes the following readings where the specification leaves a choice. 
 * ``result_valid`` is cleared at every edge at which no beat enters the result register, stalled or not.
 * The registers are held in reset through the edge at which the synchronizer releases (the second after ``rst_n`` rises), so the first functional edge is the third, and a credit returned in a cycle before the release edge is ignored.
 * A tile is 3K beats of the K in force when it is written, and the write address of weights wraps at 512 steps.
+
+Revised revision
+----------------
+
+The revised revision is not built yet. Its bench adds these cases, run against the model once the model has the two weight banks:
+
+* A layer of K = 128 and P = 4 (512 steps, both banks) followed by an interleaved layer whose weight packet must wait until the block is empty (review R4).
+* Layers of K = 32 and P = 4 whose next weight packet goes to the idle bank while the array runs, keeping macs_per_cycle at 48 across the layer switch, on the ECO netlist.
+* A running layer of 128 steps in bank 1 followed by a 300-step layer whose header has the both-banks bit set: the packet must wait, and the running layer's results must be unchanged (second review, case 3).
+
+Known gaps
+----------
+
+* The receiver of the case format returns exactly one credit per beat, so the saturation of the credit counter at 8 is never exercised.
+* Mutants that survive the current draw (signoff mutants, default seed) are judged by reading the RTL. Two are lost resets (``act_store`` row-ready flags and the ``advance_ctrl`` register), whose registers are rewritten from reset state in the first cycle after release, before any stored word can be read, so no port changes. One inverts row 1's term in ``act_store``'s hold case, and rows 0 and 1 are written by the same beat, so row 1 is always ready. No test can tell these apart from the design.

@@ -103,10 +103,11 @@ module act_store #(
   logic [ROWS-1:0]      row_valid;
   logic [ROWS-1:0]      row_slot;
   logic [ROWS-1:0][6:0] row_step;
+  logic [ROWS-1:1][6:0] row_step_q;
   logic [ROWS-1:0]      row_end;
 
   assign row_slot[0] = read_slot;
-  assign row_step[0] = read_step;
+  assign row_step = {row_step_q, read_step};
   assign row_end[0] = row0_tile_end;
   assign row_valid[0] = row0_valid;
 
@@ -114,12 +115,12 @@ module act_store #(
     if (!rst_ni) begin
       row_valid[ROWS-1:1] <= '0;
       row_slot[ROWS-1:1] <= '0;
-      row_step[ROWS-1:1] <= '0;
+      row_step_q <= '0;
       row_end[ROWS-1:1] <= '0;
     end else if (read_enable) begin
       row_valid[ROWS-1:1] <= row_valid[ROWS-2:0];
       row_slot[ROWS-1:1] <= row_slot[ROWS-2:0];
-      row_step[ROWS-1:1] <= row_step[ROWS-2:0];
+      row_step_q <= row_step[ROWS-2:0];
       row_end[ROWS-1:1] <= row_end[ROWS-2:0];
     end
   end

@@ -1,0 +1,73 @@
+export PLATFORM = sky130hd
+export DESIGN_NAME = huningue
+export DESIGN_NICKNAME = huningue
+
+export PDK_ROOT ?= /opt/pdk
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Run-time copies of the SRAM views, made by the project Makefile
+VIEWS = build/views
+
+export NUM_CORES = 8
+export OR_SEED = 7
+
+# DESIGN
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/huningue.sdc
+# Read again after the clock tree, when SDC_FILE is unset
+export HUNINGUE_SDC = constraints/huningue.sdc
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+
+# CORNERS
+# The SRAMs have a typical view only, so it stands in both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# Measured at ss after repair_design on the unplaced netlist. With ABC's area script, no adder map and
+# no generic ABC pass, adders map to Kogge-Stone carry trees: the PE accumulate takes 4.9 ns, against
+# 11.7 ns with the stock adder map (ripple full adders) and 12.7 ns with the stock scripts, for 1.6
+# times the cells (63,400) and 13% more area. Kept hierarchy keeps module names for the control region
+# and stops Yosys from merging equal registers across PEs.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL ?= 1
+export ABC_AREA ?= 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS ?= -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export FOOTPRINT_TCL = flow/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/control_region.tcl
+export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
+# The placement improver ignores the control region
+export ENABLE_DPO = 0
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export PRE_CTS_TCL = flow/padding.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
