@@ -101,3 +101,18 @@ Second review
      - serious
      - Every register from the store outputs to the reorder register advances only with ``advance``.
      - cases ``random1``, ``random2``, ``credits``
+
+Changes from the layout reports
+-------------------------------
+
+Each change below keeps every port cycle-identical, which the bench confirms against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - report
+     - change
+   * - ``refill_port``
+     - Placement run place-4 (runs/place.rst). ``refill_valid`` arrives 8.7 ns into the cycle and reached the enables of the 134 refill entry bits through the accept gate and a buffer tree, with -0.22 ns at the flow's detailed-placement report, and the entry count through four gates with +0.01 ns.
+     - While ``refill_ready`` is high the entry under the write pointer is free, so it now follows the input in every such cycle and simply holds the accepted beat. The count register leaves out the last cycle's accept, which is added back from a flip-flop of its own. ``refill_valid`` now reaches only the write pointer and that flip-flop, through one gate each.

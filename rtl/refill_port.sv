@@ -36,8 +36,10 @@ module refill_port (
 
   assign accept = refill_valid & refill_ready;
 
+  // While ready is high the entry under the write pointer is free, so it follows the input until a
+  // beat is accepted. That keeps refill_valid off the enables of the 134 entry bits.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (refill_ready) begin
       entry_data[write_pointer] <= refill_data;
       entry_type[write_pointer] <= refill_type;
       entry_last[write_pointer] <= refill_last;
@@ -73,23 +75,31 @@ module refill_port (
 
   // POINTERS AND READY
   // The ready register counts itself as a possible accept, so it never depends on refill_valid.
-  logic [1:0] count_next;
+  // The count register leaves out the last cycle's accept, which is added from its own flop, so
+  // refill_valid reaches two flops through one gate each.
+  logic [1:0] count_held;                   // entries, without the last cycle's accept
+  logic       accept_q;
   logic [1:0] committed;
 
-  assign count_next = count - 2'(taken) + 2'(accept);
+  assign count = count_held + 2'(accept_q);
   assign committed = count - 2'(taken) + 2'(refill_ready);
+
+  // Ready is low in reset, so accept_q clears at the first clock edge of the synchronized reset.
+  always_ff @(posedge clk) begin
+    accept_q <= accept;
+  end
 
   always_ff @(posedge clk or negedge rst_ni) begin
     if (!rst_ni) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      count <= 2'd0;
+      count_held <= 2'd0;
       refill_ready <= 1'b0;
       header_due <= 1'b1;
     end else begin
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ taken;
-      count <= count_next;
+      count_held <= count - 2'(taken);
       refill_ready <= committed <= 2'd1;
       if (taken) begin
         header_due <= head_last;
