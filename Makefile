@@ -12,7 +12,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/huningue.sdc
 CONFIG = flow/config.mk
 
-.PHONY: all synth floorplan place cts route final views early check-floorplan clean-flow
+.PHONY: all synth floorplan place cts grt route final gds views early check-floorplan clean-flow
 all: place
 
 # SRAM VIEWS
@@ -35,44 +35,71 @@ build/views/%.lib: $(SRAM_KIT)/lib/%.lib
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 # STAGES
-# Each stage runs again when its own scripts change, and the stages after it follow.
+# A stage runs again when the content of its own inputs changes, and the stages after it follow.
+# Each stage has a stamp holding a hash of its scripts, its section of the configuration and any
+# configuration variable given on the command line. The stamp is rewritten only when the hash
+# changes, so a new checkout beside a kept build folder redoes nothing. Other command-line
+# variables (RESULTS, SCAN_DESIGN and the like) only choose what a check reads.
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
-# Only the synthesis settings of the configuration, and those given on the command line, make a new
-# netlist. Their stamp is rewritten when they change.
-SYNTH_STAMP = $(WORK)/synth_settings.$(FLOW_VARIANT)
-SYNTH_SETTINGS := $(shell grep -E '^export (SYNTH_|ABC_|ADDER_|VERILOG_|ADDITIONAL_LIBS|DESIGN_NAME)' $(CONFIG)) $(MAKEOVERRIDES)
-$(shell mkdir -p $(WORK); echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_STAMP) || echo '$(SYNTH_SETTINGS)' > $(SYNTH_STAMP))
+STAMPS = $(WORK)/stamps/$(FLOW_VARIANT)
+FLOW_VARIABLES := $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' $(CONFIG))
+FLOW_OVERRIDES = $(filter $(addsuffix =%,$(FLOW_VARIABLES)),$(MAKEOVERRIDES))
+config_section = awk '/^\# [A-Z ]+$$/ { keep = index("$(1)", substr($$0, 3)) > 0 } keep' $(CONFIG)
 
-$(RESULTS)/1_2_yosys.v: $(RTL) $(SYNTH_STAMP) $(VIEWS)
+# stamp(NAME, FILES, CONFIG SECTIONS)
+define stamp
+$(shell mkdir -p $(STAMPS); \
+  hash=$$( ( cat $(2) /dev/null; $(call config_section,$(3)); echo '$(FLOW_OVERRIDES)' ) | sha1sum); \
+  [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ] || echo "$$hash" > $(STAMPS)/$(1))$(STAMPS)/$(1)
+endef
+
+SYNTH_STAMP := $(call stamp,synth,$(RTL),DESIGN CORNERS SYNTHESIS)
+SDC_STAMP := $(call stamp,sdc,$(SDC),)
+FLOORPLAN_STAMP := $(call stamp,floorplan,flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
+  flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl,FLOORPLAN)
+PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/control_region.tcl flow/scan_stitch.tcl \
+  flow/detail_place.tcl flow/padding.tcl,PLACEMENT)
+CTS_STAMP := $(call stamp,cts,flow/clock_root.tcl flow/post_cts.tcl flow/padding.tcl,CLOCK TREE)
+ROUTE_STAMP := $(call stamp,route,flow/global_route.tcl flow/antenna.tcl flow/padding.tcl,ROUTING)
+FINAL_STAMP := $(call stamp,final,,FINISH)
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_STAMP) $(VIEWS)
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 # A constraint change needs no new netlist, only a new copy beside it.
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC_STAMP)
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(CONFIG) flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
-                            flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_STAMP)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/control_region.tcl \
-                         flow/detail_place.tcl flow/padding.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_STAMP)
 	$(ORFS) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_STAMP)
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+# Global routing is judged before detailed routing starts.
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_STAMP)
+	$(ORFS) do-5_1_grt
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_STAMP)
 	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # CHECKS
 early: $(RESULTS)/3_place.odb

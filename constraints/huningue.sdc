@@ -48,6 +48,9 @@ set_load 0.010 [all_outputs]
 # at ss. The flow reads a copy of the view without that limit, and this one binds them instead.
 set_max_transition 1.0 [current_design]
 
+# Clock pins switch in at most 150 ps at tt, about 250 ps at ss, so the tree is built and repaired to that.
+set_max_transition -clock_path 0.25 [get_clocks clk]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

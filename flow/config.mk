@@ -55,7 +55,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/control_region.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 # The placement improver ignores the control region
 export ENABLE_DPO = 0
@@ -64,10 +64,14 @@ export ENABLE_DPO = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-export PRE_CTS_TCL = flow/padding.tcl
+# Small leaf clusters keep the clock-pin slew under the SDC's 0.25 ns clock-path limit at ss.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = flow/clock_root.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl

@@ -1,5 +1,7 @@
 include = "signoff/huningue.limits.toml"
 design = "design.json"
+# About 66,000 placed cells, so every tool gets four times its default time-out.
+patience = 4
 
 [files]
 synth = "build/flow/results/sky130hd/huningue/base/1_2_yosys.v"
@@ -65,3 +67,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flip-flops become scan flip-flops and the eight chains are stitched after global placement. The RTL ties scan_out low until then."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lock-up latches where a scan chain passes from one clock branch to another. Each is open while its launching clock is low, which gives the shift path half a cycle of hold margin."

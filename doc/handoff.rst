@@ -1,0 +1,100 @@
+Huningue-SSA hand-off views
+===========================
+
+Huningue-SSA goes to chip integration as a hard block: one flat sky130hd layout with nine SRAM macros, timed for 75 MHz at ss_100C_1v60 in the ``func`` mode. We make the views below from the routed database of the flow (``6_final.odb`` and ``6_final.gds`` in the results folder of the flow variant) by
+
+::
+
+    make handoff
+
+which writes them into ``build/handoff/``. Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-liberty``, ``handoff-netlist``, ``handoff-spef``, ``handoff-sdc`` and ``handoff-pins``. A missing or outdated database is built through the flow first. Each openroad session is started with four threads (``HANDOFF_THREADS``), and its log goes to ``build/handoff/work/``, beside the constraints that the timing models were made from.
+
+A step fails on a missing input, a tool error or an output that is empty or lacks its first keyword (``MACRO``, ``cell``, ``*D_NET``, ``module``, ``create_clock``). It then removes its output, so a failed view is never taken as done by the next run.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - made by
+     - corner
+     - leaves out
+   * - ``huningue.gds``
+     - copy of the flow's GDS, with the SRAM layouts merged in
+     - none
+     - metal density fill, which this step does not add
+   * - ``huningue.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - none
+     - antenna figures and the wiring inside the block
+   * - ``huningue_ss_100C_1v60.lib``, ``huningue_tt_025C_1v80.lib``, ``huningue_ff_n40C_1v95.lib``
+     - ``write_timing_model``, one openroad session for each corner
+     - as named
+     - derates, the ``shift`` mode and power
+   * - ``huningue.v``
+     - ``write_verilog`` for timing and simulation
+     - none
+     - supplies, taps, decap and fill
+   * - ``huningue_power.v``
+     - ``write_verilog -include_pwr_gnd`` for LVS
+     - none
+     - nothing
+   * - ``huningue_ss_100C_1v60.spef``, ``huningue_tt_025C_1v80.spef``, ``huningue_ff_n40C_1v95.spef``
+     - OpenRCX with the kit's maximum, nominal and minimum rules
+     - as named
+     - supply nets, coupling below 0.1 fF (grounded)
+   * - ``huningue_func.sdc``
+     - ``write_sdc`` after reading ``constraints/huningue.sdc`` in ``func`` with the clock tree built
+     - ss_100C_1v60
+     - the ``shift`` mode
+   * - ``huningue.sdc``
+     - copy of ``constraints/huningue.sdc``
+     - none
+     - nothing
+   * - ``huningue_pins.txt``
+     - every signal port from the database
+     - none
+     - supply pins
+
+Abstract
+--------
+
+We block every layer that holds a shape over the whole block outline. Signals fill met1 to met4 and the power grid takes met5, so there is no free track over the block worth offering to the top. A solid obstruction also keeps the top's router away from wires that a shape-by-shape abstract would only approximate, and it keeps the file small.
+
+- The supply pins ``VDD`` and ``VSS`` are the block's horizontal met5 straps, which lie inside the met5 obstruction. The top's met5 grid must land on these straps and run no other met5 wire over the block.
+- The abstract has no antenna figures, because OpenROAD writes none. Nets that the top routes into the block's inputs must be checked for antennas on the chip's GDS.
+
+Timing models
+-------------
+
+Each corner is written in an openroad session that loads only that corner's cell Liberty, the SRAM views and that corner's SPEF. With several corners loaded in one session, a model can take the slow corner's clock-to-output delay at the fast corner, which would hide hold misses at the top.
+
+The session reads the constraints in the ``func`` mode with the tree built, from a copy of ``constraints/huningue.sdc`` without its ``set_driving_cell`` command. ``write_timing_model`` would otherwise fold the driving cell into every arc from an input, the clock port included, and the top would count the port's driver twice. The copy is made at run time, and the step fails when the constraints hold no ``set_driving_cell``, so that a renamed or moved command cannot make the models silently wrong.
+
+Note the following about the models:
+
+- They contain the clock tree's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``), setup and hold checks from the inputs, and clock-to-output arcs. They have no power data.
+- They carry no on-chip-variation derate. ``write_timing_model`` sets the constraint file's derates, port delays and output loads aside while it builds the model, so the top applies its own derates to the block like any other cell.
+- The SRAM macros have a typical view only, and it is used at every corner. Their 10% derate in the constraints is set aside too, so paths through an SRAM are estimates at ss and ff.
+- Only the ``func`` mode is modelled. Scan shift (25 MHz) at the top needs flat timing with ``huningue.v``, the SPEF and the source constraints in the ``shift`` mode.
+
+Parasitics
+----------
+
+The SPEF files are extracted by OpenRCX with the kit's own rule sets, paired with the corners as sign-off pairs them: maximum for ss, nominal for tt and minimum for ff. The platform's rule file in OpenROAD-flow-scripts is a single set without corners, taken from sky130hs, and is not used. The rules hold no via resistance, so the script sets the kit's figures per cut (mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4 0.38 ohm) before extraction. Coupling capacitance below 0.1 fF is grounded. The net and instance names match ``huningue.v``.
+
+Netlists and constraints
+------------------------
+
+The integrator gets two netlists. ``huningue.v`` has no supply ports and leaves out the cells without signal pins, so it matches the SPEF and serves flat timing and gate-level simulation. ``huningue_power.v`` keeps every cell with its ``VPWR``, ``VGND``, ``VPB`` and ``VNB`` connections to ``VDD`` and ``VSS``, as LVS of the chip needs.
+
+``huningue_func.sdc`` holds the constraints as the timer reads them at sign-off, with every command expanded. Its port delays refer to a register clock pin inside the block (``-reference_pin``), chosen for the mean clock arrival at ss, so it serves flat timing with ``huningue.v`` and the SPEF. It cannot be read against the Liberty models. ``huningue.sdc`` is the source, which needs ``/opt/signoff/sdc.tcl`` and the Tcl variables ``SIGNOFF_MODE`` (``func`` or ``shift``) and ``clock_tree_built``.
+
+Pin order
+---------
+
+``huningue_pins.txt`` lists every signal port with its direction, edge, layer and the centre of its shape in um. A port's edge is the die edge that its shape touches. The edges come in the order W, S, E, N. The west and east edges are listed from south to north, the south and north edges from west to east. Lines starting with ``#`` give the die outline and the column names (edge, port, direction, layer, x_um, y_um).
+
+The step fails when a port has no shape, is unplaced or is not on the die edge. The supply pins are the met5 straps in the abstract and are not listed.
