@@ -270,6 +270,8 @@ The die is near 1.5 to 1 wide, with the core 10 um inside it. The core is sized 
      - refill on the west edge at y 1,500 to 1,900; clock at x 1,500 on the south edge with reset and scan
      -
 
+The control region's members are placed into it by recursive bisection of their global places, split by cell area, which keeps their order and gives the region an even density. Scaling the global places in proportion left bins at over 100% and overflowed global routing (run GRT-1).
+
 Channels between macros are 80 um; 110 um above the activation block (read data of rows 0 and 1, the west weight SRAM's read data and the refill bus), 60 um below the bottom level and 40 um above the weight band (the weight write bus and read address bits 7 and 8 under MX). Channels hold only buffers, by soft placement blockages. Every SRAM has pins on all four faces, so none is placed flush with the core edge. Channel widths are confirmed by the global-route congestion of the first placement and then frozen.
 
 Clocking
@@ -277,7 +279,7 @@ Clocking
 
 One clock, ``clk``, in two modes: ``func`` at 13.333 ns and ``shift`` at 40 ns. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and 1 in ``shift`` by case analysis. Clock gates are ``sdlclkp`` cells with SCE on ``scan_en``, so every register shifts.
 
-The clock pin is on the south edge at x 1,500. The farthest sinks are the weight SRAMs' clock pins in the north-east, about 2.8 mm of trunk, and the top activation level at about 2.4 mm. At roughly 0.8 ns per mm of buffered met3/met4 trunk at ss plus 0.5 ns of leaf buffering, insertion is estimated at 2.2 to 2.6 ns at ss and about 1.2 ns at ff, against the limit of 3.0 ns. The tree has a designed trunk of strong clock buffers, and SRAM clock pins are balanced to the registers that drive and capture them.
+The clock pin is on the south edge at x 1,500. The farthest sinks are the weight SRAMs' clock pins in the north-east, about 2.8 mm of trunk, and the top activation level at about 2.4 mm. At roughly 0.8 ns per mm of buffered met3/met4 trunk at ss plus 0.5 ns of leaf buffering, insertion is estimated at 2.2 to 2.6 ns at ss and about 1.2 ns at ff, against the limit of 3.0 ns. The tree has a designed trunk of strong clock buffers, and SRAM clock pins are balanced to the registers that drive and capture them. Its root is a clkbuf_16 placed at the clock pin. The stock tree builder, tried with and without that root, reached 5.8 to 6.2 ns at ss (runs CTS-1 to CTS-3), because it balances every sink to the slowest gated subtree with chains of delay buffers. The designed trunk is not built yet, so the first full pass uses the stock tree.
 
 Scan has eight chains, balanced to within one register, stitched by location after global placement, ending on the south edge. No chain ends on the reset synchronizer's first stage. The SRAMs are not on chains.
 

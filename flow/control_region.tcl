@@ -35,30 +35,50 @@ foreach inst [$block getInsts] {
   lappend members $inst
 }
 
-# The span of the members' places, without the farthest 2% on each side.
-set xs {}
-set ys {}
-foreach inst $members {
-  lassign [$inst getLocation] x y
-  lappend xs $x
-  lappend ys $y
+# The members' global places span the die, and scaling them into the region in proportion packed
+# some spots past 100% while others stayed empty. The region is therefore cut in two again and
+# again, across its longer side, and each half takes the members on its side of the global
+# placement, by area. That keeps their order and spreads them evenly, inside a 5 um margin.
+proc control_bisect {cells x0 y0 x1 y1} {
+  if {[llength $cells] <= 4} {
+    set step [expr {($x1 - $x0) / double([llength $cells])}]
+    set index 0
+    foreach cell [lsort -integer -index 1 $cells] {
+      [lindex $cell 0] setLocation [expr {round($x0 + $index * $step)}] [expr {round(($y0 + $y1) / 2.0)}]
+      incr index
+    }
+    return
+  }
+  set across_x [expr {$x1 - $x0 >= $y1 - $y0}]
+  set cells [lsort -integer -index [expr {$across_x ? 1 : 2}] $cells]
+  set total 0
+  foreach cell $cells { incr total [lindex $cell 3] }
+  set sum 0
+  set split 0
+  foreach cell $cells {
+    incr sum [lindex $cell 3]
+    incr split
+    if {2 * $sum >= $total} break
+  }
+  set split [expr {min($split, [llength $cells] - 1)}]
+  set fraction [expr {double($sum) / $total}]
+  if {$across_x} {
+    set cut [expr {$x0 + $fraction * ($x1 - $x0)}]
+    control_bisect [lrange $cells 0 $split-1] $x0 $y0 $cut $y1
+    control_bisect [lrange $cells $split end] $cut $y0 $x1 $y1
+  } else {
+    set cut [expr {$y0 + $fraction * ($y1 - $y0)}]
+    control_bisect [lrange $cells 0 $split-1] $x0 $y0 $x1 $cut
+    control_bisect [lrange $cells $split end] $x0 $cut $x1 $y1
+  }
 }
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
-set cut [expr {[llength $members] / 50}]
-set span_x0 [lindex $xs $cut]
-set span_x1 [lindex $xs end-$cut]
-set span_y0 [lindex $ys $cut]
-set span_y1 [lindex $ys end-$cut]
 
-# A 5 um margin inside the region leaves room for the cells' widths.
 set margin [expr {5 * $dbu}]
+set cells {}
 foreach inst $members {
-  lassign [$inst getLocation] x y
-  set fx [expr {min(1.0, max(0.0, double($x - $span_x0) / max(1, $span_x1 - $span_x0)))}]
-  set fy [expr {min(1.0, max(0.0, double($y - $span_y0) / max(1, $span_y1 - $span_y0)))}]
-  $inst setLocation [expr {round($x0 + $margin + $fx * ($x1 - $x0 - 2 * $margin))}] \
-    [expr {round($y0 + $margin + $fy * ($y1 - $y0 - 2 * $margin))}]
+  set master [$inst getMaster]
+  lappend cells [list $inst {*}[$inst getLocation] [expr {[$master getWidth] * [$master getHeight] / 1000}]]
 }
-utl::info FLW 911 "Control region holds [llength $members] instances, placed from a span of\
-  [format %.0f [expr {($span_x1 - $span_x0) / double($dbu)}]] x [format %.0f [expr {($span_y1 - $span_y0) / double($dbu)}]] um."
+control_bisect $cells [expr {$x0 + $margin}] [expr {$y0 + $margin}] [expr {$x1 - $margin}] [expr {$y1 - $margin}]
+set count [llength $members]
+utl::info FLW 911 "Control region holds $count instances, spread by rank."

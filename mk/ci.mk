@@ -9,6 +9,7 @@ ci: model-check function xcheck
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) scan-sim SCAN_DESIGN=$(RESULTS)/3_place.odb
 
 # PICTURE
 PICTURE_STAGE ?= 3_place
