@@ -10,7 +10,8 @@ set port [$block findBTerm clk]
 set port_net [$port getNet]
 set loads [$port_net getITerms]
 
-set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_root]
+# The buffer and its net need names of their own, since Verilog keeps cells and signals in one space.
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_root_buffer]
 set root_net [odb::dbNet_create $block clock_root]
 $root_net setSigType CLOCK
 foreach load $loads {

@@ -34,6 +34,14 @@ modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
+# The scan ports keep the SDC's 4 ns outside in both modes. In func they are held or unread, and
+# in shift that is a tenth of the 40 ns cycle.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 # The flow builds with run-time copies of the SRAM LEFs that give each input pin a gate area.
 [[macro]]
