@@ -13,6 +13,10 @@ VIEWS = build/views
 export NUM_CORES = 8
 export OR_SEED = 7
 
+# CHECKS
+# Scan chains stitched in placement, as the floorplan check counts them
+export SCAN_CHAINS = 8
+
 # DESIGN
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = constraints/huningue.sdc

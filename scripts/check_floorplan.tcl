@@ -384,6 +384,64 @@ result [expr {[llength $high] == 0}] routing/pins "[llength $high] signal pins o
 
 # SCAN CHAINS
 # The flow claims stitching by setting SCAN_CHAINS. Before that, unstitched chains are no failure.
+# Hold buffers, lock-up latches and port buffers pass a chain on without counting, so the next
+# register is the nearest SCD pin behind up to six of them.
+proc scan_passes {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match scan_lockup_* [$inst getName]] || [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]}]
+}
+
+proc scan_follow {inst} {
+  foreach output {Q X} {
+    set iterm [$inst findITerm $output]
+    if {$iterm ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc scan_next {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 7} {incr depth} {
+    set ahead {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return [list [$iterm getInst] NULL] }
+      }
+    }
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal] || ![scan_passes [$iterm getInst]]} continue
+        set out [scan_follow [$iterm getInst]]
+        if {$out ne "NULL"} { lappend ahead $out }
+      }
+    }
+    set front $ahead
+  }
+  return [list {} NULL]
+}
+
+# The net that reaches a scan_out port from a chain's last register, through buffers.
+proc scan_port_net {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 7} {incr depth} {
+    set ahead {}
+    foreach current $front {
+      foreach bterm [$current getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} { return $current }
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal] && [scan_passes [$iterm getInst]]} {
+          set out [scan_follow [$iterm getInst]]
+          if {$out ne "NULL"} { lappend ahead $out }
+        }
+      }
+    }
+    set front $ahead
+  }
+  return NULL
+}
+
 set claimed {}
 regexp -line {^\s*export\s+SCAN_CHAINS\s*\??=\s*(\S+)} $settings -> claimed
 set lengths {}
@@ -394,16 +452,13 @@ for {set chain 0} {$chain < $chains_planned} {incr chain} {
   set length 0
   set seen {}
   while {$net ne "NULL" && $length < 100000} {
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst]; break }
-    }
+    set next [lindex [scan_next $net] 0]
     if {$next eq {} || [dict exists $seen [$next getName]]} break
     dict set seen [$next getName] 1
     incr length
-    set q [$next findITerm Q]
-    set net [expr {$q eq "NULL" ? "NULL" : [$q getNet]}]
+    set net [[$next findITerm Q] getNet]
   }
+  set net [scan_port_net $net]
   set ends 0
   if {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
