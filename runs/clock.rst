@@ -68,3 +68,24 @@ Global routing of cts-3 with adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to m
 All of it lies in and beside the control region. Cell density in 50 um bins there reached 107%, 91% and 83% while other bins of the region held under 10%. The control region scaled its members' global places into the region in proportion, and those places spanned the whole die, so the members kept the global placer's clusters at a fifth of their size.
 
 Fix (place-6): the region is now filled by recursive bisection on the members' global places, split by cell area, which keeps their order and gives an even density (about 65% on the place-5 members, repair buffers included). met1 keeps more tracks (adjustment 0.3), and the first pass routes with ``-allow_congestion`` so that what is left shows as violations.
+
+Tree-1: a designed tree
+-----------------------
+
+flow/clock_tree.tcl builds the tree itself, before the tool's builder, which is then given only the clock port (``-clk_nets clk``) and leaves it alone. Each of the 71 clock gates is cloned once for every local group of its registers (316 clones in all), and each clone stands beside a leaf buffer of its own; the clones share the gate's enable and test-enable nets, so the logic is unchanged. Ungated registers and each SRAM clock pin get a buffer in a gate's place, so every sink sees the same number of stages. Above the leaves, drivers are grouped within a load budget of about 0.2 ns of slew at ss, moved toward the clock pin along paths that avoid the SRAMs, and driven by clkinv_16 levels sized so that each level has about the same delay. Eighteen early groups near the root get a delay buffer as stem. The tree's cells are set dont_touch, because the flow's inverter repair before the tool's builder would otherwise take the tree apart.
+
+Run on place-6 with::
+
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow FLOW_VARIANT=tree7 NUM_CORES=4 \
+      PRE_CTS_TCL=flow/clock_tree.tcl "CTS_ARGS=-clk_nets clk" do-cts
+
+``make clock-report`` after the tree on place-6, with placement parasitics::
+
+    corner   mode   parasitics    sinks  min_ns mean_ns  max_ns skew_ns tool_skew  slew_ns
+    slow     func   placement      7380   1.767   2.508   2.671   0.270     1.238    0.210
+    typical  func   placement      7380   1.055   1.466   1.557   0.170     0.890    0.132
+    fast     func   placement      7380   0.755   1.041   1.101   0.126     0.749    0.105
+
+The shift rows are equal. Every register group and all 18 SRAM pins arrive within 2.43 to 2.75 ns at ss. After the tree, worst setup is +1.22 ns at ss (the stock tree gave +0.07) and worst hold +0.072 ns at ff (stock +0.100). A trial global route raised the insertion to 2.73 ns and left four branches to activation SRAM pins at up to 0.41 ns of slew at ss, because the router detours them through the crowded channels between the SRAM levels. The limit is now set by nine stages loaded to their slew budget: 0.38 ns at the port and root, seven inverter levels of 0.20 to 0.24 ns, the clock gate and the leaf buffer.
+
+Tree-1 has not been through detailed routing and sign-off as the flow's tree yet, and the script's first version named each buffer and its net alike, which the final netlist cannot carry; nets are now named with a ``_net`` suffix.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60 with placement parasitics and an ideal clock; hold is at ff_n40C_1v95. Cell counts exclude taps and fill.
+Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1) and route.rst (route-1).
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +66,53 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - not run
      - 576,405
      - weight band 85 um west, core 2,764 x 1,980 um, utilization 45.9% at floorplan
+   * - place-5
+     - 157d222
+     - detailed placement
+     - +0.74
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - refill_port change; scan chains stitched (8 of 852 to 853, 154 lock-up latches)
+   * - cts-1 to cts-3
+     - b6f738a
+     - clock tree
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - stock tree builder; insertion 5.8 to 6.2 ns at ss against 3.0
+   * - grt-1
+     - b6f738a
+     - global route (stopped)
+     -
+     -
+     -
+     - about 2,260 after 20 iterations
+     -
+     -
+     - control region packed to 107% in places
+   * - route-1
+     - 592933c
+     - GDS and full sign-off
+     - -1.087
+     - -5.78
+     - passes
+     - 0
+     - 0 (router), LVS clean
+     - not read
+     - place-6 with the region filled by bisection; stock tree with root at the pin; 1 antenna net; record route.rst
+   * - tree-1
+     - 592933c with flow/clock_tree.tcl
+     - clock tree, then routing
+     - +1.22 (placement)
+     - 0
+     - +0.072
+     - not read
+     - not read
+     -
+     - designed tree with cloned clock gates on place-6; insertion 2.67 ns at ss after the tree
