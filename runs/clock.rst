@@ -88,4 +88,12 @@ Run on place-6 with::
 
 The shift rows are equal. Every register group and all 18 SRAM pins arrive within 2.43 to 2.75 ns at ss. After the tree, worst setup is +1.22 ns at ss (the stock tree gave +0.07) and worst hold +0.072 ns at ff (stock +0.100). A trial global route raised the insertion to 2.73 ns and left four branches to activation SRAM pins at up to 0.41 ns of slew at ss, because the router detours them through the crowded channels between the SRAM levels. The limit is now set by nine stages loaded to their slew budget: 0.38 ns at the port and root, seven inverter levels of 0.20 to 0.24 ns, the clock gate and the leaf buffer.
 
-Tree-1 has not been through detailed routing and sign-off as the flow's tree yet, and the script's first version named each buffer and its net alike, which the final netlist cannot carry; nets are now named with a ``_net`` suffix.
+The same script was then run through global and detailed routing on place-6 (variant ``tree``, 6 threads, 124 minutes with the router's five antenna rounds; four antenna nets are left). The flow's global-route report reads WNS and TNS 0. ``make clock-report`` on the routed database, with parasitics estimated from the routes (no extraction)::
+
+    corner   mode   parasitics    sinks  min_ns mean_ns  max_ns skew_ns tool_skew  slew_ns
+    slow     func   global_route   7380   1.748   2.466   2.691   0.365     1.178    0.221
+    typical  func   global_route   7380   1.044   1.443   1.569   0.199     0.857    0.143
+    fast     func   global_route   7380   0.748   1.026   1.113   0.146     0.724    0.112
+    CLOCK REPORT PASS
+
+Tree-1 has not been through extraction and sign-off, nor made the flow's tree, and the script's first version named each buffer and its net alike, which the final netlist cannot carry; nets are now named with a ``_net`` suffix.

@@ -108,11 +108,11 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - place-6 with the region filled by bisection; stock tree with root at the pin; 1 antenna net; record route.rst
    * - tree-1
      - 592933c with flow/clock_tree.tcl
-     - clock tree, then routing
+     - detailed route
      - +1.22 (placement)
      - 0
      - +0.072
      - not read
      - not read
      -
-     - designed tree with cloned clock gates on place-6; insertion 2.67 ns at ss after the tree
+     - designed tree with cloned clock gates on place-6; insertion 2.69 ns at ss routed (route-estimated), 4 antenna nets

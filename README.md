@@ -25,7 +25,7 @@ Figures come from run route-1 (flow files of commit 592933c, sign-off run on its
 | hold, func and shift, every corner | no negative slack | worst +0.019 ns at ff | met | route-1 sign-off |
 | setup, shift, every corner | no negative slack | passes | met | route-1 sign-off |
 | slew, capacitance | Liberty and SDC limits | 634 slew and 12 capacitance pins over at ss | open | route-1 sign-off |
-| clock insertion | at most 3.0 ns at every corner | 6.26 ns at ss (stock tree); 2.67 ns at ss after placement with the designed tree | open | route-1 clock report, tree-1 |
+| clock insertion | at most 3.0 ns at every corner | 6.26 ns at ss (stock tree); 2.69 ns at ss with the designed tree, routed, route-estimated parasitics | open | route-1 clock report, tree-1 |
 | clock-pin slew and port-register skew | 150 ps at tt, 0.5 ns | 355 ps, 0.97 ns | open | route-1 sign-off |
 | static IR drop | at most 3% per rail, 8 mW per SRAM | 0.06% (1.06 mV), fed over the met5 pins | met | route-1 sign-off |
 | power, func workload at 75 MHz, tt | figure only | 207.7 mW, of which 102.1 mW in the SRAMs and 33.1 mW in the clock | | route-1 sign-off |
@@ -43,7 +43,7 @@ The block is flat, so there is no hierarchy to time flat.
 
 Closed: the specification, model, RTL and bench; coverage and mutants; the flow to GDS on the designed floorplan with scan chains stitched by location; every sign-off check in the table marked met. RTL freeze is declared at commit 157d222 (the refill port change, made for a placement report): from here an RTL change needs a reason from a report, a review or a failing test.
 
-Open, each in signoff/pending with its figure: func setup at ss and the electrical violations, which need the ECO repair round on the routed database; the clock tree, whose designed version (flow/clock_tree.tcl, 2.67 ns at ss, 0.27 ns skew after placement in run tree-1) is written but has not replaced the stock tree in the flow or been through sign-off; one antenna net; the clock-path slew limit of the SDC. Known weaknesses: the case format cannot exercise credit saturation (doc/testplan.rst); three surviving mutants are judged by reading only (doc/testplan.rst); no metal density fill is added, and the density rules are not judged.
+Open, each in signoff/pending with its figure: func setup at ss and the electrical violations, which need the ECO repair round on the routed database; the clock tree, whose designed version (flow/clock_tree.tcl, run tree-1: 2.69 ns at ss, 0.37 ns skew and 0.22 ns clock slew on its routed database with route-estimated parasitics) is written and routed but has not replaced the stock tree in the flow or been through sign-off; one antenna net; the clock-path slew limit of the SDC. Known weaknesses: the case format cannot exercise credit saturation, and three surviving mutants are judged by reading only (test plan, Known gaps); no metal density fill is added, and the density rules are not judged.
 
 Using it
 --------
