@@ -310,8 +310,10 @@ foreach iterm [$port_net getITerms] {
 
 # BUDGETS
 # Estimated loads in pF at which each stage has about 0.2 ns of slew at ss, which leaves room
-# under the 0.25 ns clock-path limit for routing. The leaf estimate reads about 20% high.
-set leaf_budget 0.125
+# under the 0.25 ns clock-path limit for routing. The leaf estimate reads about 20% high. Leaves
+# get less: their slew reached 143 ps at tt in run tree-1 with route-estimated parasitics, close to
+# the 150 ps clock-pin limit at tt before extraction.
+set leaf_budget 0.10
 set budgets [dict create buffer 0.11 inverter 0.17]
 
 # LEAVES

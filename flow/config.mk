@@ -68,10 +68,10 @@ export ENABLE_DPO = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-# Small leaf clusters keep the clock-pin slew under the SDC's 0.25 ns clock-path limit at ss.
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 60
-export PRE_CTS_TCL = flow/clock_root.tcl
+# flow/clock_tree.tcl builds the whole tree from the clock pin. The tool's builder is then given only
+# the clock port's net, which the tree's root alone loads, so it leaves the tree as built.
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export CTS_ARGS = -clk_nets clk
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # ROUTING

@@ -8,3 +8,10 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# REPAIR MARGINS
+# The repair after global routing works on estimated parasitics. On run route-1 the extracted
+# wires gave up to 2.8 ns of slew against the 1.0 ns limit at ss on nets that the estimate passed,
+# so this repair keeps a wider margin than the earlier stages.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
