@@ -12,7 +12,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/huningue.sdc
 CONFIG = flow/config.mk
 
-.PHONY: all synth floorplan place cts grt route final gds views early check-floorplan clean-flow
+.PHONY: all synth floorplan place cts grt eco route final gds views early check-floorplan clean-flow
 all: place
 
 # SRAM VIEWS
@@ -46,6 +46,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_3_fillcell.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -67,8 +68,9 @@ FLOORPLAN_STAMP := $(call stamp,floorplan,flow/plan.tcl flow/floorplan.tcl flow/
   flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl,FLOORPLAN)
 PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/control_region.tcl flow/scan_stitch.tcl \
   flow/detail_place.tcl flow/padding.tcl,PLACEMENT)
-CTS_STAMP := $(call stamp,cts,flow/clock_root.tcl flow/post_cts.tcl flow/padding.tcl,CLOCK TREE)
+CTS_STAMP := $(call stamp,cts,flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl,CLOCK TREE)
 ROUTE_STAMP := $(call stamp,route,flow/global_route.tcl flow/antenna.tcl flow/padding.tcl,ROUTING)
+ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/padding.tcl,ECO)
 FINAL_STAMP := $(call stamp,final,,FINISH)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_STAMP) $(VIEWS)
@@ -92,8 +94,19 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_STAMP)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_STAMP)
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+# The repair round on the routed database (flow/eco.tcl) places the filler itself. The target is
+# removed first, so that a failed round leaves nothing behind for the next step.
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb $(ECO_STAMP)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract EXTRACT_ODB=5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	test -f $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_STAMP)
 	$(ORFS) do-finish

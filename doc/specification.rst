@@ -279,7 +279,7 @@ Clocking
 
 One clock, ``clk``, in two modes: ``func`` at 13.333 ns and ``shift`` at 40 ns. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and 1 in ``shift`` by case analysis. Clock gates are ``sdlclkp`` cells with SCE on ``scan_en``, so every register shifts.
 
-The clock pin is on the south edge at x 1,500. The farthest sinks are the weight SRAMs' clock pins in the north-east, about 2.8 mm of trunk, and the top activation level at about 2.4 mm. At roughly 0.8 ns per mm of buffered met3/met4 trunk at ss plus 0.5 ns of leaf buffering, insertion is estimated at 2.2 to 2.6 ns at ss and about 1.2 ns at ff, against the limit of 3.0 ns. The tree has a designed trunk of strong clock buffers, and SRAM clock pins are balanced to the registers that drive and capture them. Its root is a clkbuf_16 placed at the clock pin. The stock tree builder, tried with and without that root, reached 5.8 to 6.2 ns at ss (runs CTS-1 to CTS-3), because it balances every sink to the slowest gated subtree with chains of delay buffers. The designed trunk is not built yet, so the first full pass uses the stock tree.
+The clock pin is on the south edge at x 1,500. The farthest sinks are the weight SRAMs' clock pins in the north-east, about 2.8 mm of trunk, and the top activation level at about 2.4 mm. At roughly 0.8 ns per mm of buffered met3/met4 trunk at ss plus 0.5 ns of leaf buffering, insertion is estimated at 2.2 to 2.6 ns at ss and about 1.2 ns at ff, against the limit of 3.0 ns. The stock tree builder, tried with and without a root buffer at the pin, reached 5.8 to 6.2 ns at ss (runs CTS-1 to CTS-3), because it balances every sink to the slowest gated subtree with chains of delay buffers. The flow therefore builds its own tree (flow/clock_tree.tcl) from the clock pin before the tool's builder, which is then given only the pin's net and leaves the tree as built. Each clock gate is cloned once for every local group of its registers, and each clone stands beside a leaf buffer of its own; the clones share the gate's enable and test-enable nets. Ungated register groups and each SRAM clock pin get a buffer in a gate's place, so that every sink sees the same number of stages, and SRAM clock pins are balanced to the median register arrival with delay buffers as stems where they are early. Above the leaves, clock inverters are grouped within a load budget of about 0.2 ns of slew at ss, moved toward the pin along paths that avoid the SRAMs, and joined level by level to a root inverter at the pin. The tree's cells are dont_touch. The first full pass (run route-1) used the stock tree; later runs use this one.
 
 Scan has eight chains, balanced to within one register, stitched by location after global placement, ending on the south edge. No chain ends on the reset synchronizer's first stage. The SRAMs are not on chains.
 

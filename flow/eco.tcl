@@ -1,0 +1,295 @@
+# REPAIR ROUND ON THE ROUTED DATABASE
+# Run between detailed routing and fill (make route). The repairs before routing work on estimated
+# parasitics, which on run route-1 read up to 2.8 ns of slew against the 1.0 ns limit at ss where
+# the estimate passed, and antenna diodes came after the last repair. This round extracts the
+# routed wires, repairs slew, capacitance, setup and hold on them at both corners, legalises only
+# the new and resized cells, reroutes the nets whose pins changed, repairs antennas again and
+# places the filler. It writes 5_3_fillcell.odb, which the flow copies to 5_route.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_route.odb 5_1_grt.sdc
+source flow/padding.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set eco_dir $::env(OBJECTS_DIR)/eco
+file mkdir $eco_dir
+
+# Margins: the round ends at sign-off, so it keeps a little in hand for extraction differences.
+set eco_setup_margin 0.10
+set eco_hold_margin 0.05
+set eco_slew_margin 20
+set eco_cap_margin 20
+
+# PARASITICS
+# flow/extract.tcl writes a SPEF per corner from this database in a session of its own.
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/5_2_route_$corner.spef
+}
+
+proc eco_report {label} {
+  utl::info FLW 951 [format "ECO %s: setup WNS %.3f ns, TNS %.3f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast; slew %d and capacitance %d pins over their limits." \
+    $label [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# NETS OVER THEIR SLEW LIMIT, as the timer reports them
+proc eco_slew_nets {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  }
+  return [dict values $nets]
+}
+
+proc eco_net_diodes {net} {
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} { lappend diodes [$iterm getInst] }
+  }
+  return $diodes
+}
+
+proc eco_net_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc eco_location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# SRAM INPUTS
+# A diode cannot stand at an SRAM pin, whose gate area is small, so the flow's antenna rounds
+# stacked diodes beside the macros: up to 77 on one net of run route-2, which then missed its slew
+# limit, and one write enable kept its violation after five rounds (run route-1). Where an SRAM
+# input breaks the antenna rule, or (in the repair pass) carries three diodes or more or misses
+# its slew limit, its diodes are removed and its wire ends at a buffer beside the pin, so that
+# only a short stub reaches the macro. Tie cells are left to eco_sram_ties.
+proc eco_sram_input_buffers {tag select} {
+  set slew_nets {}
+  if {$select eq "repair"} {
+    set slew_nets [lmap net [eco_slew_nets] { $net getName }]
+  }
+  set count 0
+  set removed 0
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *sram_macro]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"
+        || [eco_net_tie $net] ne ""} continue
+    set diodes [eco_net_diodes $net]
+    set why {}
+    if {[check_antennas -net [$net getName]] > 0} { lappend why "breaks the antenna rule" }
+    if {$select eq "repair" && [llength $diodes] >= 3} { lappend why "carries [llength $diodes] diodes" }
+    if {[$net getName] in $slew_nets} { lappend why "misses its slew limit" }
+    if {![llength $why]} continue
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+      incr removed
+    }
+    set name eco_sram_${tag}_$count
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin -location [eco_location $iterm] \
+      -buffer_name $name -net_name ${name}_net
+    utl::info FLW 954 "ECO: [get_full_name $pin] ([$net getName]) [join $why {, }]; buffered by $name."
+    incr count
+  }
+  utl::info FLW 955 "ECO $tag: $count SRAM inputs buffered, $removed diodes removed."
+  return $count
+}
+
+# Tie cells whose net misses its slew limit at an SRAM pin move to that pin.
+proc eco_sram_ties {} {
+  set moved 0
+  foreach net [eco_slew_nets] {
+    set tie [eco_net_tie $net]
+    if {$tie eq ""} continue
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] found x y
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      utl::info FLW 956 "ECO: tie cell [$tie getName] moved to [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([$net getName])."
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+
+# Long nets that repair_design leaves over the slew limit get a strong buffer halfway between the
+# driver and the centre of the loads. The repair cannot see that their routes detour around the
+# SRAMs, since it estimates new wires from a Steiner tree.
+proc eco_long_net_buffers {} {
+  set count 0
+  foreach net [eco_slew_nets] {
+    if {[$net getSigType] eq "CLOCK" || [eco_net_tie $net] ne ""} continue
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [eco_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$driver eq "" || ![llength $xs] || $sta_net eq ""} {
+      utl::warn FLW 957 "ECO: no buffer for [$net getName], which has no driver, load or timing net."
+      continue
+    }
+    lassign [eco_location $driver] dx dy
+    set x [expr {($dx + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0}]
+    set y [expr {($dy + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0}]
+    set name eco_long_$count
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $sta_net -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    utl::info FLW 958 "ECO: [$net getName] misses its slew limit after repair; $name added at ([format %.1f $x], [format %.1f $y])."
+    incr count
+  }
+  return $count
+}
+
+eco_report "before repair"
+
+# What each net connects to, and where, so that the nets whose pins change can be rerouted.
+# The wire's size is part of it: a repair that merges two nets and is then undone can leave one
+# of them with both wires joined, which the router refuses (DRT-1010).
+proc eco_net_pins {net} {
+  set wire [$net getWire]
+  set pins [expr {$wire eq "NULL" ? {} : [list "wire [$wire length] [$wire count]"]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+proc eco_snapshot {} {
+  set ::net_pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::net_pins [$net getName] [eco_net_pins $net]
+  }
+  set ::masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Only new and resized cells move: the others are locked while the placer legalises. Tie cells stay
+# free, because the placer cannot keep their padding against a locked neighbour (DPL-0011). Then
+# nets whose pins changed, moved or were resized lose their wires, to be routed again.
+proc eco_legalise {label} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name]
+        && [dict get $::masters $name] eq [[$inst getMaster] getName]
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set rerouted 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::net_pins $name]} {
+      incr added
+    }
+    if {![dict exists $::net_pins $name] || [dict get $::net_pins $name] ne [eco_net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  utl::info FLW 952 "ECO $label: $rerouted nets to route again, $added nets and [expr {[llength [$block getInsts]] - [dict size $::masters]}] cells added."
+}
+
+# REPAIRS
+# The kit's probe buffers, among others, have their output on met5, above the routing layers.
+set_dont_use $::env(DONT_USE_CELLS)
+eco_snapshot
+global_route -start_incremental
+eco_sram_input_buffers repair repair
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+eco_report "after the first repair_design"
+eco_sram_ties
+eco_long_net_buffers
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+# Buffer removal is left out: it merges routed nets, and each removal changes long wires.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+eco_report "after repair, before legalisation"
+report_check_types -max_slew -max_capacitance -violators -digits 3
+eco_legalise repair
+global_route -end_incremental
+
+# ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+# Rerouted nets can break the antenna rules again, and each repair needs another route. A round
+# buffers the SRAM inputs that break the rule, or, where none does, adds diodes as the flow does
+# after its own route. The two are not mixed in one round, because a round that did both on run
+# route-2 ended with unrouted nets; the cause was not isolated.
+proc eco_check_routed {label} {
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 953 "ECO $label: the design has unrouted nets after detailed routing."
+  }
+}
+eco_check_routed repair
+for {set round 1} {$round <= 4} {incr round} {
+  if {[check_antennas] == 0} break
+  eco_snapshot
+  global_route -start_incremental
+  set buffered [eco_sram_input_buffers round$round antenna]
+  if {$buffered > 0} {
+    eco_legalise "antenna round $round"
+  }
+  global_route -end_incremental
+  if {$buffered == 0} {
+    repair_antennas -iterations 1
+  }
+  detailed_route {*}$route_args
+  eco_check_routed "antenna round $round"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+# The database is saved, so extraction may now reorder its wires.
+set ::env(EXTRACT_ODB) 5_3_fillcell.odb
+source flow/extract.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/5_3_fillcell_$corner.spef
+}
+eco_report "after routing"
+report_check_types -max_slew -max_capacitance -violators -digits 3
