@@ -70,7 +70,7 @@ PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/control_region.tcl 
   flow/detail_place.tcl flow/padding.tcl,PLACEMENT)
 CTS_STAMP := $(call stamp,cts,flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl,CLOCK TREE)
 ROUTE_STAMP := $(call stamp,route,flow/global_route.tcl flow/antenna.tcl flow/padding.tcl,ROUTING)
-ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/padding.tcl,ECO)
+ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/eco_antenna.tcl flow/extract.tcl flow/net_names.tcl flow/padding.tcl,ECO)
 FINAL_STAMP := $(call stamp,final,,FINISH)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_STAMP) $(VIEWS)
@@ -97,12 +97,14 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_STAMP)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-# The repair round on the routed database (flow/eco.tcl) places the filler itself. The target is
+# The repair round on the routed database (flow/eco.tcl, then its antenna rounds in
+# flow/eco_antenna.tcl) places the filler itself. The target is
 # removed first, so that a failed round leaves nothing behind for the next step.
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb $(ECO_STAMP)
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract EXTRACT_ODB=5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(ORFS) run RUN_SCRIPT=flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_3_eco_antenna
 	test -f $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb

@@ -268,7 +268,7 @@ proc clock_leaf {group stem name root_x root_y keepouts} {
   clock_place $stem [expr {$x - 6.0}] $y
   set stem_net [[$stem findITerm [expr {[$stem findITerm GCLK] eq "NULL" ? "X" : "GCLK"}]] getNet]
   if {$stem_net eq "NULL"} {
-    set stem_net [odb::dbNet_create $block [string map {leaf stem} $name]]
+    set stem_net [odb::dbNet_create $block [string map {leaf stem} $name]_net]
     [$stem findITerm [expr {[$stem findITerm GCLK] eq "NULL" ? "X" : "GCLK"}]] connect $stem_net
   }
   $stem_net setSigType CLOCK

@@ -128,6 +128,26 @@ proc eco_sram_ties {} {
   return $moved
 }
 
+# SRAM outputs over their capacitance limit (27.6 fF) get a buffer beside the pin, which then
+# drives the wire. repair_design left up to 125 fF on read-data pins (run route-2).
+proc eco_sram_output_buffers {} {
+  with_output_to_variable text { report_check_types -max_capacitance -violators }
+  set count 0
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line] || ![string match *sram_macro/* [lindex $line 0]]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set name eco_sram_out_$count
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net \
+      -location [eco_location [sta::sta_to_db_pin $pin]] -buffer_name $name -net_name ${name}_net
+    utl::info FLW 959 "ECO: [get_full_name $pin] is over its capacitance limit; buffered by $name."
+    incr count
+  }
+  return $count
+}
+
 # Long nets that repair_design leaves over the slew limit get a strong buffer halfway between the
 # driver and the centre of the loads. The repair cannot see that their routes detour around the
 # SRAMs, since it estimates new wires from a Steiner tree.
@@ -239,6 +259,7 @@ eco_sram_input_buffers repair repair
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report "after the first repair_design"
 eco_sram_ties
+eco_sram_output_buffers
 eco_long_net_buffers
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 # Buffer removal is left out: it merges routed nets, and each removal changes long wires.
@@ -252,18 +273,17 @@ global_route -end_incremental
 # ROUTING
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args
-# Rerouted nets can break the antenna rules again, and each repair needs another route. A round
-# buffers the SRAM inputs that break the rule, or, where none does, adds diodes as the flow does
-# after its own route. The two are not mixed in one round, because a round that did both on run
-# route-2 ended with unrouted nets; the cause was not isolated.
+# Rerouted nets can break the antenna rules again, and each repair needs another route. Here only
+# SRAM inputs are buffered; diodes are added by flow/eco_antenna.tcl in a session of its own,
+# because repair_antennas crashed in this one (run route-2, in RepairAntennas::setDiodeLoc) after
+# the diodes removed above.
 proc eco_check_routed {label} {
   if {![design_is_routed -verbose]} {
     utl::error FLW 953 "ECO $label: the design has unrouted nets after detailed routing."
   }
 }
 eco_check_routed repair
-for {set round 1} {$round <= 4} {incr round} {
-  if {[check_antennas] == 0} break
+for {set round 1} {$round <= 2} {incr round} {
   eco_snapshot
   global_route -start_incremental
   set buffered [eco_sram_input_buffers round$round antenna]
@@ -271,25 +291,8 @@ for {set round 1} {$round <= 4} {incr round} {
     eco_legalise "antenna round $round"
   }
   global_route -end_incremental
-  if {$buffered == 0} {
-    repair_antennas -iterations 1
-  }
+  if {$buffered == 0} break
   detailed_route {*}$route_args
   eco_check_routed "antenna round $round"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-
-# The database is saved, so extraction may now reorder its wires.
-set ::env(EXTRACT_ODB) 5_3_fillcell.odb
-source flow/extract.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/5_3_fillcell_$corner.spef
-}
-eco_report "after routing"
-report_check_types -max_slew -max_capacitance -violators -digits 3
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb

@@ -3,10 +3,14 @@ design = "design.json"
 # About 66,000 placed cells, so every tool gets four times its default time-out.
 patience = 4
 
+# The flow variant to judge; the flow's own results are in variant base.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/huningue/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/huningue/base/6_final.odb"
-gds = "build/flow/results/sky130hd/huningue/base/6_final.gds"
+synth = "build/flow/results/sky130hd/huningue/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/huningue/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/huningue/$variant/6_final.gds"
 
 # MODES
 [[mode]]
