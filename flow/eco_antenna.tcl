@@ -1,7 +1,7 @@
 # ANTENNA ROUNDS AND FILL AFTER THE REPAIR ROUND
 # flow/eco.tcl leaves the routed database with its repairs in 5_3_eco.odb. Rerouted nets, and nets
-# whose stacked diodes it removed, can break the antenna rules. Each round here adds diodes as the
-# flow does after its own route, and routes again. Then the filler is placed, and the result is
+# whose stacked diodes it removed, can break the antenna rules. Each round here adds diodes and
+# routes again. Then the filler is placed, and the result is
 # extracted once more for the round's last report. It writes 5_3_fillcell.odb, which the flow
 # copies to 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -11,10 +11,86 @@ source flow/padding.tcl
 set_propagated_clock [all_clocks]
 set eco_dir $::env(OBJECTS_DIR)/eco
 
+# DIODES
+# repair_antennas crashed on this database (segmentation fault in RepairAntennas::setDiodeLoc, run
+# route-2), so diodes are added here: one beside each pin that check_antennas reports, connected
+# to the pin's net. Only the new diodes and tie cells move while the placer legalises; the nets
+# that gain a diode, and those of a moved tie cell, are routed again.
+proc eco_diodes {round} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log
+  set count [check_antennas -report_file $report]
+  if {$count == 0} { return 0 }
+  set pins {}
+  set net ""
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net: (.*)$} $line -> name]} {
+      set net [$block findNet [string trim $name]]
+    } elseif {$net ne "" && $net ne "NULL" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      lappend pins [list $net $pin]
+    }
+  }
+  close $in
+  set pins [lsort -unique $pins]
+
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set ties [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { dict set ties [$inst getName] [$inst getLocation] }
+  }
+  set added {}
+  set nets [dict create]
+  foreach item $pins {
+    lassign $item net pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::warn FLW 966 "ECO antenna round $round: no instance for pin $pin."
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $master eco_diode_${round}_[llength $added]]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend added $diode
+    dict set nets [$net getName] $net
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  dict for {name location} $ties {
+    set tie [$block findInst $name]
+    if {[$tie getLocation] eq $location} continue
+    foreach iterm [$tie getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  utl::info FLW 967 "ECO antenna round $round: $count nets over the rule, [llength $added] diodes added, [dict size $nets] nets to route again."
+  return $count
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-for {set round 1} {$round <= 4} {incr round} {
-  if {[check_antennas] == 0} break
-  repair_antennas -iterations 1
+for {set round 1} {$round <= 3} {incr round} {
+  if {[eco_diodes $round] == 0} break
   detailed_route {*}$route_args
   if {![design_is_routed -verbose]} {
     utl::error FLW 961 "ECO antenna round $round: the design has unrouted nets after detailed routing."

@@ -116,3 +116,33 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - not read
      -
      - designed tree with cloned clock gates on place-6; insertion 2.69 ns at ss routed (route-estimated), 4 antenna nets
+   * - tree-2
+     - 7a57bfa
+     - global route
+     - +0.46 (global route)
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+     - the designed tree in the flow (leaf budget 0.10 pF); insertion 2.61 ns at ss, route-estimated; record eco.rst
+   * - eco-1
+     - 1851378 and earlier drafts
+     - repair round on route-1 (stopped)
+     - -0.120 (before rerouting)
+     -
+     -
+     -
+     -
+     -
+     - developing flow/eco.tcl on a copy of route-1; record eco.rst
+   * - route-2 before ECO (variant pre)
+     - 4d45444 (flow to detailed route)
+     - GDS and full sign-off
+     - +0.376 (ECO's extraction)
+     - 0
+     - passes
+     - 0
+     - 0 (router), LVS clean
+     - not read
+     - the flow's routed database with plain fill, nets renamed apart from instances; sign-off open only on electrical; record eco.rst
