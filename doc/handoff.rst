@@ -1,7 +1,7 @@
 Huningue-SSA hand-off views
 ===========================
 
-Huningue-SSA goes to chip integration as a hard block: one flat sky130hd layout with nine SRAM macros, timed for 75 MHz at ss_100C_1v60 in the ``func`` mode. We make the views below from the routed database of the flow (``6_final.odb`` and ``6_final.gds`` in the results folder of the flow variant) by
+Huningue-SSA goes to chip integration as a hard block: one flat sky130hd layout with nine SRAM macros, timed for 75 MHz at ss_100C_1v60 in the ``func`` mode. The views below are made from the routed database of the flow (``6_final.odb`` and ``6_final.gds`` in the results folder of the flow variant) by
 
 ::
 
@@ -61,7 +61,7 @@ Views
 Abstract
 --------
 
-We block every layer that holds a shape over the whole block outline. Signals fill met1 to met4 and the power grid takes met5, so there is no free track over the block worth offering to the top. A solid obstruction also keeps the top's router away from wires that a shape-by-shape abstract would only approximate, and it keeps the file small.
+The abstract blocks every layer that holds a shape over the whole block outline. Signals fill met1 to met4 and the power grid takes met5, so there is no free track over the block worth offering to the top. A solid obstruction also keeps the top's router away from wires that a shape-by-shape abstract would only approximate, and it keeps the file small.
 
 - The supply pins ``VDD`` and ``VSS`` are the block's horizontal met5 straps, which lie inside the met5 obstruction. The top's met5 grid must land on these straps and run no other met5 wire over the block.
 - The abstract has no antenna figures, because OpenROAD writes none. Nets that the top routes into the block's inputs must be checked for antennas on the chip's GDS.

@@ -3,7 +3,7 @@ Huningue-SSA interface
 
 Huningue-SSA has one clock, one reset, a 64-bit refill stream on its west edge, a 64-bit result stream with credit flow control on its east edge, and scan ports on its south edge. Every input is sampled and every output is driven on the rising edge of ``clk``. This note defines what is seen at the ports, fully enough to verify from. The cycle schedule behind it is in the specification, section "Cycle schedule".
 
-We count cycles by rising edges of ``clk``. "Edge t" is a rising edge, and "cycle t" is the clock period that follows it.
+Cycles are counted by rising edges of ``clk``. "Edge t" is a rising edge, and "cycle t" is the clock period that follows it.
 
 Ports
 -----

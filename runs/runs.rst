@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1) and route.rst (route-1).
+Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1 and route-2; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) and eco.rst (tree-2, eco-1, route-2).
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,13 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 0 (router), LVS clean
      - not read
      - the flow's routed database with plain fill, nets renamed apart from instances; sign-off open only on electrical; record eco.rst
+   * - route-2
+     - f19937b
+     - GDS and full sign-off
+     - +0.415
+     - 0
+     - +0.090
+     - 0
+     - 0 (router and DRC deck), LVS clean
+     - 564,720 (sign-off's cell area)
+     - designed tree and the repair round on the routed database; sign-off open on electrical and one antenna net; record eco.rst

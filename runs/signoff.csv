@@ -1,16 +1,16 @@
 name,figure,value
 huningue,bench_cycles,1369
 huningue,bench_macs_per_cycle,48
-huningue,cell_area_um2,593528
+huningue,cell_area_um2,564723
 huningue,core_area_um2,5.47344e+06
 huningue,die_area_um2,5.57142e+06
-huningue,excepted_endpoints,1412
+huningue,excepted_endpoints,1330
 huningue,exceptions,4
-huningue,hold_slack_ns,0.019398
+huningue,hold_slack_ns,0.090183
 huningue,max_delays_ns,10
 huningue,period_ns,13.333
-huningue,power_mw,207.739
-huningue,setup_slack_ns,-1.08694
+huningue,power_mw,194.681
+huningue,setup_slack_ns,0.415082
 huningue,synth_cells,63380
-huningue,timed_endpoints,32788
-huningue,wire_length_um,3.866e+06
+huningue,timed_endpoints,33511
+huningue,wire_length_um,3.85436e+06
