@@ -12,7 +12,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/huningue.sdc
 CONFIG = flow/config.mk
 
-.PHONY: all synth floorplan place cts grt eco route final gds views early check-floorplan clean-flow
+.PHONY: all synth floorplan global-place place cts grt eco route final gds views early check-floorplan clean-flow
 all: place
 
 # SRAM VIEWS
@@ -42,6 +42,7 @@ build/views/%.lib: $(SRAM_KIT)/lib/%.lib
 # variables (RESULTS, SCAN_DESIGN and the like) only choose what a check reads.
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
@@ -66,7 +67,7 @@ SYNTH_STAMP := $(call stamp,synth,$(RTL),DESIGN CORNERS SYNTHESIS)
 SDC_STAMP := $(call stamp,sdc,$(SDC),)
 FLOORPLAN_STAMP := $(call stamp,floorplan,flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl,FLOORPLAN)
-PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/control_region.tcl flow/scan_stitch.tcl \
+PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/control_region.tcl flow/scan_stitch.tcl flow/sram_pins.tcl \
   flow/detail_place.tcl flow/padding.tcl,PLACEMENT)
 CTS_STAMP := $(call stamp,cts,flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl,CLOCK TREE)
 ROUTE_STAMP := $(call stamp,route,flow/global_route.tcl flow/antenna.tcl flow/padding.tcl,ROUTING)
@@ -84,8 +85,13 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC_STAMP)
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_STAMP)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_STAMP)
-	$(ORFS) do-place
+# Global placement ends with the control region, the chains and the SRAM pin buffers in place,
+# which is as far as CI goes.
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_STAMP)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_STAMP)
 	$(ORFS) do-cts
@@ -97,13 +103,15 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_STAMP)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-# The repair round on the routed database (flow/eco.tcl, then its antenna rounds in
-# flow/eco_antenna.tcl) places the filler itself. The target is
+# The repair round on the routed database: two passes of flow/eco.tcl, each on freshly extracted
+# parasitics, then the antenna rounds and the filler in flow/eco_antenna.tcl. The target is
 # removed first, so that a failed round leaves nothing behind for the next step.
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb $(ECO_STAMP)
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract EXTRACT_ODB=5_2_route.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco.odb
+	$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_3_eco2_extract EXTRACT_ODB=5_3_eco.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco2 ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_3_eco2.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_3_eco_antenna
 	test -f $@
 
@@ -117,12 +125,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # CHECKS
-early: $(RESULTS)/3_place.odb
+# PLACED_STAGE chooses the placed database: 3_place, or 3_3_place_gp in CI.
+PLACED_STAGE ?= 3_place
+early: $(RESULTS)/$(PLACED_STAGE).odb
 	signoff run signoff/huningue.toml --early $<
 
 FLOORPLAN_STAGE ?= place
-check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
-	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \
+check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/$(PLACED_STAGE).odb
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/$(PLACED_STAGE).odb \
 	  FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 clean-flow:

@@ -79,5 +79,5 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
-# A first pass routes through what overflow is left, so that every class of violation shows.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing has had no overflow since run tree-2, so a congested route stops the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

@@ -3,11 +3,14 @@
 # parasitics, which on run route-1 read up to 2.8 ns of slew against the 1.0 ns limit at ss where
 # the estimate passed, and antenna diodes came after the last repair. This round extracts the
 # routed wires, repairs slew, capacitance, setup and hold on them at both corners, legalises only
-# the new and resized cells, reroutes the nets whose pins changed, repairs antennas again and
-# places the filler. It writes 5_3_fillcell.odb, which the flow copies to 5_route.odb.
+# the new and resized cells and reroutes the nets whose pins changed. The round runs twice, each
+# time on a database extracted in a session of its own (ECO_INPUT, written to ECO_OUTPUT): the
+# first pass repairs what routing left, and the second repairs the nets that the first one
+# created, which had no extracted parasitics while it sized their drivers. Then
+# flow/eco_antenna.tcl repairs antennas and places the filler.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 source flow/padding.tcl
 set_propagated_clock [all_clocks]
 
@@ -24,7 +27,7 @@ set eco_cap_margin 20
 # PARASITICS
 # flow/extract.tcl writes a SPEF per corner from this database in a session of its own.
 foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/5_2_route_$corner.spef
+  read_spef -corner $corner $eco_dir/[file rootname $::env(ECO_INPUT)]_$corner.spef
 }
 
 proc eco_report {label} {
@@ -75,7 +78,8 @@ proc eco_location {iterm} {
 # limit, and one write enable kept its violation after five rounds (run route-1). Where an SRAM
 # input breaks the antenna rule, or (in the repair pass) carries three diodes or more or misses
 # its slew limit, its diodes are removed and its wire ends at a buffer beside the pin, so that
-# only a short stub reaches the macro. Tie cells are left to eco_sram_ties.
+# only a short stub reaches the macro. Tie cells are left to eco_sram_ties. Placement now gives
+# every SRAM input such a buffer (flow/sram_pins.tcl) and keeps its stub, which is skipped here.
 proc eco_sram_input_buffers {tag select} {
   set slew_nets {}
   if {$select eq "repair"} {
@@ -88,7 +92,7 @@ proc eco_sram_input_buffers {tag select} {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"
-        || [eco_net_tie $net] ne ""} continue
+        || [$net isDoNotTouch] || [eco_net_tie $net] ne ""} continue
     set diodes [eco_net_diodes $net]
     set why {}
     if {[check_antennas -net [$net getName]] > 0} { lappend why "breaks the antenna rule" }
@@ -248,6 +252,7 @@ proc eco_legalise {label} {
     }
   }
   utl::info FLW 952 "ECO $label: $rerouted nets to route again, $added nets and [expr {[llength [$block getInsts]] - [dict size $::masters]}] cells added."
+  return $rerouted
 }
 
 # REPAIRS
@@ -267,12 +272,14 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffe
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 eco_report "after repair, before legalisation"
 report_check_types -max_slew -max_capacitance -violators -digits 3
-eco_legalise repair
+set rerouted [eco_legalise repair]
 global_route -end_incremental
 
 # ROUTING
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-detailed_route {*}$route_args
+if {$rerouted > 0} {
+  detailed_route {*}$route_args
+}
 # Rerouted nets can break the antenna rules again, and each repair needs another route. Here only
 # SRAM inputs are buffered; diodes are added by flow/eco_antenna.tcl in a session of its own,
 # because repair_antennas crashed in this one (run route-2, in RepairAntennas::setDiodeLoc) after
@@ -295,4 +302,4 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route {*}$route_args
   eco_check_routed "antenna round $round"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -1,12 +1,12 @@
 # ANTENNA ROUNDS AND FILL AFTER THE REPAIR ROUND
-# flow/eco.tcl leaves the routed database with its repairs in 5_3_eco.odb. Rerouted nets, and nets
+# flow/eco.tcl leaves the routed database with its repairs in 5_3_eco2.odb. Rerouted nets, and nets
 # whose stacked diodes it removed, can break the antenna rules. Each round here adds diodes and
 # routes again. Then the filler is placed, and the result is
 # extracted once more for the round's last report. It writes 5_3_fillcell.odb, which the flow
 # copies to 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_3_eco.odb 5_1_grt.sdc
+load_design 5_3_eco2.odb 5_1_grt.sdc
 source flow/padding.tcl
 set_propagated_clock [all_clocks]
 set eco_dir $::env(OBJECTS_DIR)/eco
@@ -21,18 +21,29 @@ proc eco_diodes {round} {
   set report $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log
   set count [check_antennas -report_file $report]
   if {$count == 0} { return 0 }
+  # The report lists every gate of a violating net. Only the gates that one of their layers
+  # violates get a diode, since 51 diodes on one 18-pin net broke its slew limit (run route-2).
   set pins {}
   set net ""
+  set pin ""
   set in [open $report]
   while {[gets $in line] >= 0} {
     if {[regexp {^Net: (.*)$} $line -> name]} {
       set net [$block findNet [string trim $name]]
-    } elseif {$net ne "" && $net ne "NULL" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *(VIOLATED)* $line]} {
+      if {$net eq "" || $net eq "NULL" || $pin eq ""} {
+        utl::error FLW 968 "ECO antenna round $round: violation without a net or pin in $report."
+      }
       lappend pins [list $net $pin]
     }
   }
   close $in
   set pins [lsort -unique $pins]
+  if {![llength $pins]} {
+    utl::error FLW 969 "ECO antenna round $round: $count nets over the rule, but no violating pin read from $report."
+  }
 
   global_route -start_incremental
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]

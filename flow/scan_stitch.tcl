@@ -91,7 +91,22 @@ puts $chain_file "# chain position instance"
 set lockups 0
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set previous_net [[$block findBTerm scan_in\[$chain\]] getNet]
+  # The flow buffered the ports before the chains existed, so scan_in gets its port buffer here.
+  set port [$block findBTerm scan_in\[$chain\]]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_in\[$chain\]]
+    $port connect $port_net
+  }
+  if {[llength [$port_net getITerms]] > 0} {
+    utl::error FLW 914 "Scan stitch: scan_in\[$chain\] already has loads."
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $port_net
+  set previous_net [odb::dbNet_create $block scan_in_buffer_${chain}_net]
+  [$buffer findITerm X] connect $previous_net
+  $buffer setLocation [[$port getBBox] xMin] $core_bottom
+  $buffer setPlacementStatus PLACED
   set previous_inst NULL
   set previous_clock NULL
   set position 0

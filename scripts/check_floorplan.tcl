@@ -304,7 +304,8 @@ foreach plan $planned_macros {
 
 # CONTROL REGION
 # The refill buffer, the enable loop and the store pointers stay inside the control region.
-# Repair buffers are no members (the region is inclusive, and they may stand anywhere).
+# Repair buffers are no members (the region is inclusive, and they may stand anywhere), nor are
+# the buffers beside the SRAM pins.
 lassign $control_region rx0 ry0 rx1 ry1
 set members 0
 set outside {}
@@ -314,6 +315,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(refill_port|advance_ctrl|act_store|weight_store)/} $name]} continue
   if {[regexp {^weight_store/g_(skew|column)} $name]} continue
   if {[regexp {/(wire|place|rebuffer|load_slew|split|max_length|hold|clone)[0-9]+$} $name]} continue
+  if {[regexp {/sram_(input|output)_[0-9]+$} $name]} continue
   incr members
   set box [$inst getBBox]
   set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] - $core_x}]
