@@ -116,3 +116,32 @@ Each change below keeps every port cycle-identical, which the bench confirms aga
    * - ``refill_port``
      - Placement run place-4 (runs/place.rst). ``refill_valid`` arrives 8.7 ns into the cycle and reached the enables of the 134 refill entry bits through the accept gate and a buffer tree, with -0.22 ns at the flow's detailed-placement report, and the entry count through four gates with +0.01 ns.
      - While ``refill_ready`` is high the entry under the write pointer is free, so it now follows the input in every such cycle and simply holds the accepted beat. The count register leaves out the last cycle's accept, which is added back from a flip-flop of its own. ``refill_valid`` now reaches only the write pointer and that flip-flop, through one gate each.
+
+Review of the revised revision
+------------------------------
+
+The rules of the revised revision were reviewed after netlist freeze in the same way. Case names are those of the revised revision's bench, and every case compares accepted beats and result beats with the model cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A runs at K = 6, P = 4 from bank 0 while B's 128-step packet (257 beats) loads into bank 1. Packets cannot interleave with tiles and every header restarts at step 0 of its bank, so once A's two stored tiles are read the packet blocks the stream, and the array goes 234 cycles without a read, against 279 in the base revision.
+     - serious
+     - A start step in header bits 15:8, read from a header for an idle bank, sets the write address to ``{bank, start}``. The sender splits a weight set into packets between the running layer's tiles. While the packets between two tiles fit the refill slack of (P - 3) x K beats, the running layer keeps its rate and only the layer switch remains. A one-bank packet wraps inside its bank.
+     - case ``eco_split``: A at K = 6, P = 4 in bank 0 with 66 tiles, B's 128 steps for bank 1 in 64 packets of 2 steps with start steps 0, 2, 4 and so on up to 126, one after each of A's tiles 1 to 64, then B's configuration (K = 32, P = 4, bank 1) and 2 tiles. A keeps 48 MACs per cycle, B's first row 0 read comes 23 edges after A's last, as in the model, and ``layer_switch_cycles`` is 84.
+   * - E2
+     - 48 MACs per cycle cannot hold across a layer switch. A configuration waits for the empty block, which leaves 22 enabled edges without a valid read at every switch even with the weights written in the background.
+     - minor
+     - The specification states the cost of a switch: 22 edges without a read and 2 x (K - 1) bubbles in the first pass of the new layer, 2S + 1 cycles more in the base revision for S steps of weights. The throughput target holds within a layer.
+     - figure ``layer_switch_cycles``, printed by the bench for both revisions on the two-layer stream of case ``eco_switch`` (K = 32, P = 8 in bank 0, then 128 steps in one packet for bank 1 and K = 32, P = 4): 84 on the revised revision and 341 on the base revision, each equal to its model
+   * - E3
+     - A bank loaded for a layer not yet configured is not protected. With A running from bank 0, ``[B weights, bank 1][C weights, bank 1][B config]`` lets C overwrite B, and B runs with C's weights unflagged. A both-banks C waits for the empty block and then overwrites B's half too.
+     - minor
+     - Sending rule: no weight packet of another layer between the first packet for an idle bank and the configuration that reads it. When it is broken every step address keeps its last write and the layer runs with it, unflagged. No flop protects the bank, because it cannot tell B's later packets from C's, and holding C until B's configuration deadlocks.
+     - case ``eco_order``: A at K = 8, P = 4 in bank 0, B's 64 steps and then C's 24 steps from start step 8, both for bank 1, B's configuration (K = 16, P = 4, bank 1) and 2 tiles, then D's 40 steps for bank 0 and E's 300 steps on both banks, D's configuration (K = 10, P = 4, bank 0) and 2 tiles. B runs with C's steps 8 to 31, E's header waits for the empty block, and D runs with E's steps 0 to 39, as in the model.

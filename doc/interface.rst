@@ -138,10 +138,10 @@ Configuration packet
      - ReLU enable
      - 0 or 1
    * - 28
-     - weight bank that the layer reads (reserved, read by the revised revision only)
+     - weight bank that the layer reads (revised revision, ignored by the base revision)
      - 0 or 1
    * - 29
-     - the layer's weights use both banks (reserved, read by the revised revision only)
+     - the layer's weights use both banks, required when P x K is above 256 (revised revision, ignored by the base revision)
      - 0 or 1
    * - 55:32
      - output channel map, 3 bits per output byte: byte j of a result beat is filter column ``map[j]`` (bits 34+3j:32+3j)
@@ -167,10 +167,13 @@ A weight packet starts with a header beat, followed by two beats for each weight
      - content
    * - header
      - 0
-     - bank that the packet fills (reserved, read by the revised revision only)
+     - bank that the packet fills (revised revision, ignored by the base revision)
    * - header
      - 1
-     - the packet fills both banks (reserved, read by the revised revision only)
+     - the packet fills both banks from address 0 (revised revision, ignored by the base revision)
+   * - header
+     - 15:8
+     - start step in the bank, read only when bit 1 is 0 and the bank is idle (revised revision, ignored by the base revision)
    * - header
      - others
      - ignored
@@ -184,7 +187,7 @@ A weight packet starts with a header beat, followed by two beats for each weight
      - 63:16
      - ignored
 
-Step n of the packet is written to weight step address n (base revision). For a layer, step ``p x K + s`` holds pass p, group s. A packet ends at its beat with ``refill_last`` high, which must be a second beat. A layer is normally loaded with one weight packet of P x K steps.
+In the base revision step n of the packet is written to weight step address n. In the revised revision it is written to ``{bank, (start + n) mod 256}`` for a one-bank packet, where start is the start step of a header for an idle bank and 0 otherwise, and to address n mod 512 for a both-banks packet (specification, section "Revised revision"). For a layer, step ``p x K + s`` of its bank holds pass p, group s. A packet ends at its beat with ``refill_last`` high, which must be a second beat. A layer is normally loaded with one weight packet of P x K steps. In the revised revision the weights of a layer for an idle bank may be split into several packets, each with its own start step.
 
 Activation tile
 ~~~~~~~~~~~~~~~
@@ -194,7 +197,7 @@ A tile is 6 pixels (one per array row) by K words. A word is four INT8 channels 
 Layer order
 ~~~~~~~~~~~
 
-A layer is sent as a configuration packet, its weight packet and then its tiles. A frame is any number of layers. Results leave in tile order, and within a tile in pass order; each block (one tile, one pass) gives 6 result beats, one for each row (pixel) in order 0 to 5.
+In the base revision a layer is sent as a configuration packet, its weight packet and then its tiles. The revised revision takes the next layer's weights in the background only when they come before its configuration, in the idle bank (specification, section "Sending order"). Sent in the base order, the header names the bank in use and waits for the empty block, so the layer runs correctly but its weights load in the foreground. A frame is any number of layers. Results leave in tile order, and within a tile in pass order; each block (one tile, one pass) gives 6 result beats, one for each row (pixel) in order 0 to 5.
 
 Result stream
 -------------
@@ -212,7 +215,7 @@ The sum x is ``sum over k of a[r][k][idx] x w[8p+c][k]``, over the K groups k of
 Credits
 ~~~~~~~
 
-The block holds a credit counter that is 8 after reset. Each result beat takes one credit in the cycle where it enters the result register. A beat is sent only when a credit is available, so at most 8 beats are outstanding. Each cycle with ``result_credit`` high returns one credit; the counter sees it two edges later (one edge into the port register, one into the counter). A credit returned while the counter is already at 8 is ignored.
+The block holds a credit counter that is 8 after reset. Each result beat takes one credit in the cycle where it enters the result register. A beat is sent only when a credit is available, so at most 8 beats are outstanding. Each cycle with ``result_credit`` high returns one credit; the counter sees it two edges later (one edge into the port register, one into the counter). A credit that reaches the counter at 8, at an edge where no beat enters the result register, is dropped, so the counter never goes above 8.
 
 Where requests meet
 -------------------

@@ -204,13 +204,63 @@ The minimum length of ``rst_n`` low is 32 cycles with the clock running. It cove
 Revised revision
 ~~~~~~~~~~~~~~~~
 
-The ECO after netlist freeze lets the next layer's weights load while the array runs. The weight store is two banks of 256 steps, and address bit 8 is the bank.
+The ECO after netlist freeze lets the next layer's weights load while the array runs. The weight store is two banks of 256 steps, and address bit 8 is the bank. A layer whose P x K is 256 or less is held in one bank, and a larger layer holds both. The fields are in the interface note (configuration bits 28 and 29, weight header bits 0, 1 and 15:8).
 
-* The configuration's bank bit names the bank that the layer reads, and its both-banks bit says that the layer's P x K is above 256. Two new registers hold them (active bank, both banks), loaded with the rest of the configuration.
-* A weight header that names one bank, different from the active bank, while the running layer uses one bank, is taken at once, and its steps are written at ``{bank, n}`` while the array runs. Any other weight header (the active bank, or both banks, or a running layer on both banks) waits until the block is empty, as in the base revision.
-* The array reads ``{active bank, p x K + s}``, or ``p x K + s`` for a layer on both banks.
+.. list-table::
+   :header-rows: 1
 
-The sender then places a layer's weight packet before its configuration packet: ``[A config][A weights][A tiles][B weights][B config][B tiles]``. A both-banks flag in the weight header, and not only in the configuration, prevents a large next layer from overwriting the running layer's half (second design review, case 3).
+   * - register
+     - unit
+     - reset
+     - loaded
+     - value
+   * - ``bank_idle[0]``, ``bank_idle[1]``
+     - ``refill_port``
+     - 0, 1
+     - with the configuration
+     - bank b is idle: the configuration's both-banks bit is 0 and its bank bit is not b
+   * - ``write_both``
+     - ``weight_store``
+     - 0
+     - at every weight header
+     - the header's both-banks bit
+
+The two idle flags hold the active bank and the both-banks state of the layer in force, in the form that the header take reads. After reset bank 0 is in use and bank 1 is idle. Weight headers and addresses follow these rules:
+
+* A background header has its both-banks bit at 0 and names an idle bank. It is taken at the edge after it reaches the head of the refill buffer, whether the block is empty or not, and the write address is set to ``{bank, start step}``.
+* Every other header waits until the block is empty, as in the base revision. The write address is set to ``{bank, 0}`` for a one-bank header and to 0 for a both-banks header, and the start step is ignored.
+* The beats after a header are taken as in the base revision. Each step of a one-bank packet counts the low 8 bits of the write address, which wrap from 255 to 0 inside the bank, so a packet for one bank never reaches the other. A both-banks packet counts all 9 bits and wraps at 512.
+* The array reads ``{active bank, (p x K + s) mod 256}`` for a layer in one bank and ``p x K + s`` for a layer on both banks.
+
+A background write uses port 0 of the weight SRAMs while the array reads the other bank on port 1, so the two never meet on one address.
+
+The start step is read only from a background header, because a base-revision sender may fill bits 15:8 with anything. With both bank bits at 0 in every configuration and header, bank 0 is never idle and every header waits and writes from address 0. The ports and SRAM pins then behave exactly as in the base revision, provided that the both-banks bits are set for every layer and weight packet of more than 256 steps. Without them a one-bank layer reads its steps modulo 256 and a one-bank packet wraps at 256, where the base revision uses all 512 addresses.
+
+The header take reads registers only. Each refill entry compares its own bank bit with the idle flags, and the head select picks one of the two results. Tile and weight beats are decoded without the header terms, so the compare adds no gate to the paths into the activation SRAMs' ``csb0`` and the row ready flags.
+
+Sending order
+^^^^^^^^^^^^^
+
+The sender places a layer's weights before its configuration, in the bank that the configuration then names: ``[A config][A weights][A tiles][B weights][B config][B tiles]``. A both-banks flag in the weight header, and not only in the configuration, prevents a large next layer from overwriting the running layer's half (second design review, case 3). Two more rules apply, and the block checks neither:
+
+* Between the first weight packet for an idle bank and the configuration of the layer that reads it, the sender sends no weight packet of another layer. When this is broken, every step address keeps the last step written to it, and a layer reads whatever its bank holds when it runs. With A running from bank 0, ``[B weights, bank 1][C weights, bank 1][B config]`` runs B with C's steps wherever C wrote, and a both-banks C waits for the empty block and then writes from address 0 over both banks, B's half included. No error is flagged.
+* A one-bank packet ends inside its bank (start step plus steps at most 256). A longer one wraps to step 0 of the same bank and overwrites its own first steps.
+
+We do not protect a loaded bank with a flop. It could not tell B's later packets from C's, since both name bank 1, and holding C until B's configuration would deadlock, because that configuration is behind C in the stream.
+
+Splitting a weight set
+^^^^^^^^^^^^^^^^^^^^^^
+
+Packets do not interleave with tiles, so a weight packet sent after the running layer's last tile overlaps only the two stored tiles. For A at K = 6 and P = 4 from bank 0 and B's 128 steps in one packet (257 beats), the array goes 234 cycles without a row 0 read between A's last read and B's first, against 279 in the base revision.
+
+The sender therefore splits a weight set into short packets between the running layer's tiles, each with its own start step. A tile takes 3K beats and keeps the array busy for P x K cycles, which leaves a refill slack of (P - 3) x K beats per tile, and a packet of n steps takes 2n + 1 beats. While the packets between two tiles fit the slack and the refill stream is never idle, the running layer keeps one block every K cycles and the next layer's weights cost no array cycle. Packets above the slack stall the array by the excess once the lead of the two stored tiles is used up, and at P = 3 there is no slack at all. At K = 6 and P = 4 the slack is 6 beats, or one packet of 2 steps per tile, so B's 128 steps need 64 of A's tiles. With all of them sent between A's tiles, the 234 cycles drop to the 22 of the layer switch.
+
+Layer switch
+^^^^^^^^^^^^
+
+A configuration waits for the empty block, so a layer switch costs array cycles even when the next weights were written in the background. With B's configuration and the first beat of its first tile waiting in the refill buffer, B's first row 0 read comes 23 edges after A's last, and the 22 enabled edges between them carry no valid read. The block is empty after 20 of them, once A's last beat has entered the result register. The configuration is taken at the next edge and the tile's first beat at the one after. B's first tile then arrives at three beats per step, so the first pass of its first block carries 2 x (K - 1) bubbles, with K of layer B. Against a layer that ran on at full rate, a switch costs 22 + 2 x (K - 1) cycles in the revised revision. The base revision adds 2S + 1 cycles for a weight packet of S steps, which is written after the empty block. The rate of 48 MACs per cycle therefore holds within a layer but not across a switch.
+
+The bench prints ``FIGURE layer_switch_cycles`` for both revisions on the same two-layer stream. Layer A runs at K = 32 and P = 8 from bank 0 with 3 tiles. B's 128 steps follow A's last tile in one packet for bank 1, then B's configuration (K = 32, P = 4, bank 1) and 3 tiles, with the refill stream never idle and prompt credits. The figure is c_B - c_A - K_B, where c_A is the cycle of beat 0 of A's last block and c_B the cycle of beat 0 of B's first block. By the rules above it is 84 in the revised revision and 341 in the base revision.
 
 Timing budget
 -------------
@@ -240,7 +290,9 @@ The SRAM views are typical only, so every figure that rests on them is an estima
 Floorplan
 ---------
 
-The die is near 1.5 to 1 wide, with the core 10 um inside it. The core is sized so that standard cells, taps and macros fill 46% of it at the floorplan stage. The macros take 1.998 mm2 (six 479.78 x 397.5 um and three 683.1 x 416.54 um). The macro stack below needs a core height of about 1,980 um, and the width follows from the measured cell area. The plan assumed 0.55 mm2 of cells and a core of 2,860 by 1,980 um. The first synthesis gives 0.46 mm2 once every flip-flop is counted at the size of its scan twin, so 46% gives a core of 2,764 by 1,980 um (5.47 mm2, 1.40 to 1), and the weight band moves 85 um west to keep its 40 um east margin.
+The core is 2,764 by 1,980 um (5.47 mm2) with the die 10 um outside it, so the outline is 1.40 to 1 against the requirement's "near 1.5 to 1". The core is sized so that standard cells, taps and macros fill 46% of it at the floorplan stage, and the macro stack sets its height. The macros take 1.998 mm2 (six 479.78 x 397.5 um and three 683.1 x 416.54 um). Three levels of activation SRAMs (1,192.5 um), the weight band (416.5 um) and the channels between and around them (60 + 2 x 80 + 110 + 40 um) need 1,980 um of core height, and the width follows from the measured cell area. At 46% a 1.5 to 1 core of the same area would be 1,910 um high, which the stack does not fit, and a 1.5 to 1 core at 1,980 um high would start at 43%. We keep the height and the utilization, and the ratio gives way.
+
+The plan assumed 0.55 mm2 of cells and a core of 2,860 by 1,980 um (1.44 to 1). The first synthesis gives 0.46 mm2 once every flip-flop is counted at the size of its scan twin, so 46% gives a core of 2,764 um width, and the weight band moves 85 um west to keep its 40 um east margin.
 
 .. list-table::
    :header-rows: 1
