@@ -36,7 +36,7 @@
       "+test=k8",
       "+test=k128",
       "+test=credits",
-      "+test=layers",
+      "+test=layers +then=switch_base",
       "+test=reset",
       "+test=random1",
       "+test=random2"

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -42,6 +43,9 @@ class Stimulus:
 
     def reset(self, length=32, gap=0):
         self.records.append(Record("reset", gap, length=length))
+
+    def credit(self, gap=0):
+        self.records.append(Record("credit", gap))
 
     def end(self):
         self.records.append(Record("end"))
@@ -242,6 +246,39 @@ def case_credits():
     return stimulus, credits, {}
 
 
+def case_credit_surplus():
+    stimulus = Stimulus(99)
+    stimulus.reset()
+    # The first two of these fall before the release edge and are ignored, the other two find 8.
+    for _ in range(4):
+        stimulus.credit()
+    stimulus.layer(6, 2, 7, 2, no_gap)
+    # One credit during the drought lets a ninth beat out, so the receiver's own returns later find 8.
+    stimulus.credit(gap=60)
+    stimulus.credit(gap=200)
+    for _ in range(3):
+        stimulus.credit()
+    stimulus.layer(8, 1, 8, 2, no_gap)
+    stimulus.end()
+    credits = [120] + [0] * 23 + [150] + [0] * 15
+    return stimulus, credits, {"credits_dropped": 7}
+
+
+def case_hold_behind_write():
+    stimulus = Stimulus(77)
+    stimulus.reset()
+    stimulus.configuration(6, 3, 8)
+    stimulus.weights(18, no_gap)
+    stimulus.tile(6, no_gap)
+    # Row 0 reads each step of these tiles as soon as its first beat is written, and credit holds
+    # then find row 1 on a step whose rows 2 to 5 are still being written.
+    gaps = itertools.cycle((2, 4))
+    for _ in range(5):
+        stimulus.tile(6, lambda: next(gaps))
+    stimulus.end()
+    return stimulus, [0, 0, 30], {"holds_behind_write": 16}
+
+
 CASES = {
     "k6": case_k6,
     "k7": case_k7,
@@ -255,6 +292,8 @@ CASES = {
     "fullrate6": case_fullrate6,
     "latency": case_latency,
     "credits": case_credits,
+    "credit_surplus": case_credit_surplus,
+    "hold_behind_write": case_hold_behind_write,
 }
 
 
@@ -267,6 +306,9 @@ def encode_record(record):
     elif record.kind == "reset":
         payload = record.length
         kind = 1
+    elif record.kind == "credit":
+        payload = 0
+        kind = 3
     else:
         payload = 0
         kind = 2
@@ -319,6 +361,19 @@ def build(name):
         assert in_flight and owed > 0 and rise - start == 32, f"{name}: first mid-traffic reset misses its purpose"
         assert trace.resets[2][4] > 0, f"{name}: second reset is not during a tile write"
 
+    clashes = set(trace.extra_credits) & set(trace.returns)
+    assert not clashes, f"{name}: extra credits in the receiver's own return cycles {sorted(clashes)}"
+
+    if "credits_dropped" in checks:
+        assert model.credits_dropped == checks["credits_dropped"], \
+            f"{name}: {model.credits_dropped} credits found the counter at 8"
+        notes.append(f"credits dropped at 8: {model.credits_dropped}")
+
+    if "holds_behind_write" in checks:
+        assert model.holds_behind_write >= checks["holds_behind_write"], \
+            f"{name}: only {model.holds_behind_write} holds with row 1 on the step being written"
+        notes.append(f"holds behind the writer {model.holds_behind_write}")
+
     if name in ("k6", "k7", "k8", "fullrate6"):
         blocks = {id(block): block for block, _ in trace.blocks}.values()
         distinct = sum(len({total for row in block.sums for total in row}) == ROWS * COLUMNS for block in blocks)
@@ -335,7 +390,7 @@ def build(name):
 
     stalls = f"stalls {model.stall_cycles} (credit {model.credit_stall_cycles}, rows {model.row_stall_cycles}, " \
              f"after a read {model.stalls_after_read})"
-    print(f"{name:10s} cycles {trace.last_cycle + 1:6d}  beats {len(trace.cycles):5d}  refill {len(trace.accepts):5d}  "
+    print(f"{name:17s} cycles {trace.last_cycle + 1:6d}  beats {len(trace.cycles):5d}  refill {len(trace.accepts):5d}  "
           f"{stalls}  {'  '.join(notes)}")
     return trace.last_cycle + 1
 

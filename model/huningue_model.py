@@ -104,6 +104,8 @@ class HuningueSSA:
         self.credit_stall_cycles = 0
         self.row_stall_cycles = 0
         self.stalls_after_read = 0
+        self.holds_behind_write = 0
+        self.credits_dropped = 0
         self.reset_registers()
 
     # RESET
@@ -204,6 +206,9 @@ class HuningueSSA:
 
         # read enable
         rows_ready = all(self.row_ready(row) for row in range(1, ROWS))
+        row1 = self.row_descriptor[1]
+        behind_write = (row1 is not None and row1.slot == self.write_slot and self.write_beat % 3 != 0
+                        and self.write_beat // 3 == row1.step)
         reorder_now = self.reorder_beat(self.drain)
         if self.advance:
             drain_next = [None] + self.drain[:-1]
@@ -211,7 +216,9 @@ class HuningueSSA:
         else:
             drain_next = list(self.drain)
             beat_taken = False
-        counter_next = min(CREDITS, self.credit_counter - beat_taken + self.credit_register)
+        counter_sum = self.credit_counter - beat_taken + self.credit_register
+        counter_next = min(CREDITS, counter_sum)
+        self.credits_dropped += counter_sum > CREDITS
         credit_ready = self.reorder_beat(drain_next) is None or counter_next > 0
         read_enable = int(rows_ready and credit_ready)
 
@@ -220,6 +227,7 @@ class HuningueSSA:
             self.credit_stall_cycles += not credit_ready
             self.row_stall_cycles += not rows_ready
             self.stalls_after_read += self.read_enable_last
+            self.holds_behind_write += behind_write
         self.read_enable_last = read_enable
 
         # result port and credits
@@ -351,7 +359,7 @@ class HuningueSSA:
 
 @dataclass(frozen=True)
 class Record:
-    kind: str           # "beat", "reset" or "end"
+    kind: str           # "beat", "reset", "credit" or "end"
     gap: int = 0
     beat: Beat = None
     length: int = 0
@@ -393,6 +401,7 @@ class Sender:
         self.start = 0
         self.rise = None
         self.resets = []          # (first low cycle, rise cycle, beats in flight, credits owed, tile beat)
+        self.extra_credits = []   # cycles of the credit records
 
     @property
     def record(self):
@@ -417,6 +426,14 @@ class Sender:
             self.complete(self.rise)
         return 1
 
+    def extra_credit(self, cycle):
+        """A credit record returns one credit in its first cycle, beside the receiver's own."""
+        if self.record.kind == "credit" and cycle >= self.start:
+            self.extra_credits.append(cycle)
+            self.complete(cycle + 1)
+            return 1
+        return 0
+
     def offer(self, cycle):
         if self.record.kind == "beat" and cycle >= self.start:
             return 1, self.record.beat
@@ -432,6 +449,7 @@ class Trace:
     returns: list
     last_cycle: int
     resets: list
+    extra_credits: list
     model: HuningueSSA
 
     def block_first_beats(self, layer):
@@ -462,7 +480,7 @@ def simulate(records, delays, log=False, tail=32, limit=1_000_000, last_cycle=No
 
         if model.result_valid:
             receiver.sample(cycle, model.result_data, model.result_block, model.result_row)
-        credit = receiver.credit(cycle)
+        credit = receiver.credit(cycle) | sender.extra_credit(cycle)
         refill_valid, beat = sender.offer(cycle)
 
         accepted = model.clock(cycle + 1, rst_n, refill_valid, beat, credit)
@@ -477,4 +495,4 @@ def simulate(records, delays, log=False, tail=32, limit=1_000_000, last_cycle=No
         cycle += 1
 
     return Trace(accepts, receiver.cycles, receiver.data, receiver.blocks, receiver.returns,
-                 cycle - 1, sender.resets, model)
+                 cycle - 1, sender.resets, sender.extra_credits, model)

@@ -81,6 +81,28 @@ class Schedule(unittest.TestCase):
         self.assertEqual(model.credit_counter, 0)
         self.assertTrue(model.reorder_beat(model.drain))
 
+    def test_surplus_credit_is_dropped(self):
+        stimulus = Stimulus(2)
+        stimulus.reset()
+        for _ in range(4):
+            stimulus.credit()
+        stimulus.layer(6, 4, 7, 4, no_gap)
+        stimulus.end()
+        trace = simulate(stimulus.records, [0xFFFF], last_cycle=3000)
+        self.assertEqual(trace.model.credits_dropped, 2)    # the first two come before the release edge
+        self.assertEqual(len(trace.cycles), 8)
+        self.assertEqual(trace.model.credit_counter, 0)
+
+    def test_credit_in_drought_sends_one_beat(self):
+        stimulus = Stimulus(2)
+        stimulus.reset()
+        stimulus.layer(6, 4, 7, 2, no_gap)
+        stimulus.credit(gap=200)
+        stimulus.end()
+        trace = simulate(stimulus.records, [0xFFFF], last_cycle=3000)
+        self.assertEqual(len(trace.cycles), 9)
+        self.assertEqual(trace.model.credits_dropped, 0)
+
     def test_configuration_waits_for_last_beat(self):
         stimulus = Stimulus(5)
         stimulus.reset()
