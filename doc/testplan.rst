@@ -8,9 +8,9 @@ Reference model
 
 The model is written from the specification, section "Cycle schedule". It has one step per clock cycle and keeps the registers that decide timing: the two-entry refill buffer and its registered ``refill_ready``, the tile slots with their per-row write progress, the row read descriptors, ``advance``, the credit register and counter, and the result register. The pipeline from the SRAM read to the reorder register is a row of 20 valid markers indexed by the enabled edges since row 0 read the step. A step's markers are held up to enabled edge 14 (the multiply register of PE(5,7)), and the last step of a block carries the block's beats on to the reorder register, which holds beat r at enabled edge 14 + r. The data of a block is computed when row 5 reads its last step, from the words stored in the activation SRAMs and the weight steps that row 0 read, and then requantized and gathered by the map.
 
-The model does not keep per-PE data registers, unknown values or the revised revision's weight banks.
+The model does not keep per-PE data registers or unknown values. The revised revision's weight banks are in a model of their own (section "Revised revision").
 
-``make model-check`` runs the model's own tests: rounding, clamping and ReLU at their edge values, the map gather, the first word of a tile reaching PE(0,0) three edges after its accepting edge, one result beat per cycle at K = 6 with 8 credits and prompt returns, the array holding with 8 beats outstanding and no credit returned, a configuration taken at the edge after the last beat of the previous layer, and result data against a direct sum. ``make cases`` regenerates every case file from fixed seeds.
+``make model-check`` runs the model's own tests: rounding, clamping and ReLU at their edge values, the map gather, the first word of a tile reaching PE(0,0) three edges after its accepting edge, one result beat per cycle at K = 6 with 8 credits and prompt returns, the array holding with 8 beats outstanding and no credit returned, extra credits at 8 dropped (and those before the release edge ignored), one extra credit in a drought letting exactly one more beat out, a configuration taken at the edge after the last beat of the previous layer, and result data against a direct sum. ``make cases`` regenerates every case file from fixed seeds.
 
 Cases
 -----
@@ -80,10 +80,20 @@ Every case starts with a reset of 32 cycles. Weights and activations are random 
      - R1, second review 2 and 5
      - 2,832
      - 144
+   * - ``credit_surplus``
+     - four extra credits from the cycle in which ``rst_n`` rises, K = 6, P = 2 with a drought of 120 cycles and one extra credit inside it, three extra credits once every credit is back, then K = 8, P = 1 with a drought of 150 cycles
+     - credit counter at 8: extra credits dropped (7, checked by the generator), those before the release edge ignored, and exactly 8 beats out in the second drought
+     - 616
+     - 36
+   * - ``hold_behind_write``
+     - K = 6, P = 3, one tile at full rate, then five tiles at one beat every 3 or 5 cycles, credit delays 0, 0 and 30
+     - row 0 reads each step of a tile as soon as its first beat is written, and the array holds on credits while row 1's step is still being written (16 such cycles, at least 16 checked by the generator)
+     - 573
+     - 108
 
-The cases take 25,504 cycles in all. For ``k6``, ``k7``, ``k8`` and ``fullrate6`` the generator checks that at least 90% of the blocks have 48 different PE sums, so a beat from the wrong PE or block is seen at the port.
+The cases take 26,693 cycles in all. For ``k6``, ``k7``, ``k8`` and ``fullrate6`` the generator checks that at least 90% of the blocks have 48 different PE sums, so a beat from the wrong PE or block is seen at the port.
 
-The credit counter's saturation at 8 cannot be reached with this receiver, because it returns exactly one credit for each beat it has seen and returns every credit before ``rst_n`` rises. The ``credits`` case therefore covers the counter at 0 and its return to 8, not a credit returned at 8.
+The receiver returns exactly one credit for each beat it has seen, so only a credit record in the stimulus takes the counter past 8. The sign-off bench has at most twelve runs, so a run replays further cases after its own, each from its own reset: the ``credits`` run also replays ``credit_surplus``, and the ``k8`` run also replays ``hold_behind_write``.
 
 Case files
 ----------
@@ -98,7 +108,7 @@ A case NAME is five ``$readmemh`` files in ``tests/cases``. Each starts with the
      - fields
    * - ``NAME.stim.hex``
      - one record, 25 digits (100 bits)
-     - [99:96] kind (0 refill beat, 1 reset, 2 end of stimulus), [95:80] gap in cycles; beat: [67:66] ``refill_type``, [64] ``refill_last``, [63:0] ``refill_data``; reset: [31:0] minimum low length L (at least 32)
+     - [99:96] kind (0 refill beat, 1 reset, 2 end of stimulus, 3 extra credit), [95:80] gap in cycles; beat: [67:66] ``refill_type``, [64] ``refill_last``, [63:0] ``refill_data``; reset: [31:0] minimum low length L (at least 32)
    * - ``NAME.credit.hex``
      - 4 digits
      - credit delay d, used cyclically (beat n uses line n modulo the number of lines)
@@ -124,6 +134,7 @@ Edges are numbered from 1 at the first rising edge of ``clk``, and cycle n is th
 * A beat record holds ``refill_valid`` high with its type, last and data from its first cycle until it is accepted. ``refill_valid`` is low between records and during a reset.
 * A reset record drives ``rst_n`` low from its first cycle s, and ``rst_n`` rises in cycle max(s + L, c + 1), where c is the cycle of the last credit that the receiver still owes for beats it saw before s.
 * The receiver is never reset. Beat n is the n-th cycle a(n) with ``result_valid`` high, and its credit is returned in cycle max(a(n) + 1 + d(n), c(n - 1) + 1), one credit per cycle at most and in order.
+* An extra credit record drives ``result_credit`` high in its first cycle s, whatever the receiver owes, and completes at edge s + 1. A receiver's credit in the same cycle is the same pulse, so the generator places extra credits apart from them.
 * A reset acts in the cycle in which ``rst_n`` falls, so a beat that would be in the result register in that cycle is not seen.
 * After the end record the testbench runs to the last cycle in the meta file, which is 32 cycles after the last accepted beat, result beat or credit return, and then compares both lists and their lengths.
 
@@ -142,14 +153,83 @@ The model takes the following readings where the specification leaves a choice. 
 Revised revision
 ----------------
 
-The revised revision is not built yet. Its bench adds these cases, run against the model once the model has the two weight banks:
+The revised model (model/huningue_eco_model.py) adds the idle-bank flags, the both-banks write flag and the start step to the base model, and model/gen_eco_cases.py writes the revised cases into tests/cases under names that begin with ``eco_``. ``make eco-model-check`` regenerates every base case with the revised model, which must give the stored files byte for byte, and compares the revised cases with what the models give now. The revised bench is the base bench with eco/tests.patch applied to a copy (``make eco-tests``), and its scoreboard takes weight addresses from ``{bank, start}``. eco/design.json runs every base case on the revised RTL, each run followed by one revised case (``+then=``), because the sign-off bench takes at most twelve runs.
 
-* A layer of K = 128 and P = 4 (512 steps, both banks) followed by an interleaved layer whose weight packet must wait until the block is empty (review R4).
-* Layers of K = 32 and P = 4 whose next weight packet goes to the idle bank while the array runs, keeping macs_per_cycle at 48 across the layer switch, on the ECO netlist.
-* A running layer of 128 steps in bank 1 followed by a 300-step layer whose header has the both-banks bit set: the packet must wait, and the running layer's results must be unchanged (second review, case 3).
+.. list-table::
+   :header-rows: 1
 
-Known gaps
-----------
+   * - case
+     - stimulus
+     - covers
+   * - ``eco_split``
+     - A at K = 6, P = 4 in bank 0, B's 128 steps for bank 1 in 64 packets of 2 steps with start steps 0 to 126, one after each of A's tiles, then B's configuration and tiles
+     - review E1: A keeps 48 MACs per cycle, and B's first row-0 read comes 23 edges after A's last, as in the model
+   * - ``eco_switch`` and ``switch_base``
+     - the same two-layer stream (K = 32, P = 8 in bank 0, then 128 steps in one packet for bank 1 and K = 32, P = 4), on the revised and on the base revision
+     - review E2: ``FIGURE layer_switch_cycles``, 84 on the revised revision and 341 on the base revision
+   * - ``eco_order``
+     - both broken sending orders of review E3
+     - each step address keeps its last write, and the both-banks header waits for the empty block
+   * - ``eco_k128``
+     - K = 128, P = 4 on both banks, then a layer in one bank
+     - a layer over 256 steps holds both banks
+   * - ``eco_active_wait``
+     - a weight header naming the active bank while a layer runs
+     - the header waits for the empty block, as in the base revision
+   * - ``eco_both_wait``
+     - a both-banks header while a one-bank layer runs
+     - the header waits for the empty block
+   * - ``eco_reset``
+     - reset in the middle of a background write
+     - the flags and the write address restart
+   * - ``eco_wrap``
+     - a one-bank packet that runs past step 255 of its bank
+     - the write address wraps inside the bank
 
-* The receiver of the case format returns exactly one credit per beat, so the saturation of the credit counter at 8 is never exercised.
-* Mutants that survive the current draw (signoff mutants, default seed) are judged by reading the RTL. Two are lost resets (``act_store`` row-ready flags and the ``advance_ctrl`` register), whose registers are rewritten from reset state in the first cycle after release, before any stored word can be read, so no port changes. One inverts row 1's term in ``act_store``'s hold case, and rows 0 and 1 are written by the same beat, so row 1 is always ready. No test can tell these apart from the design.
+Each revised case fails on the base RTL (``eco_split`` by 43 edges at refill beat 88), which shows that the cases tell the revisions apart.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant draw (default seed) left three mutants that the cases did not catch. One is now caught by a case, and the other two are proved equivalent to the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (number in the draw)
+     - change
+     - handled by
+   * - 26
+     - ``act_store``: ``step_level[1]`` inverted in row 1's hold term
+     - case ``hold_behind_write`` (run ``k8``). When the array holds on credits while row 1's step is still being written, the mutant clears row 1's ready flag, so the array holds one or two cycles longer and the result beats come late.
+   * - 24
+     - ``act_store``: ``row_ready[5]`` never reset
+     - proof ``row_ready`` (``make formal``)
+   * - 107
+     - ``advance_ctrl``: ``advance_q[2]``, the advance copy of array column 2, never reset
+     - proof ``advance_q`` (``make formal``)
+
+Proofs
+~~~~~~
+
+``formal/mutant.py`` writes each mutant as a copy of its module with the mutant's edit, which holds the reset input of one flip-flop inactive as the draw does, and a copy of the top that instantiates it. It also lists every register and memory word of the design and writes an SBY job. The job places the design and the mutant side by side (``formal/miter.sv``), gives both the same inputs and asserts in every cycle that every output port is equal. Each proof is k-induction of length 1 on smtbmc with z3, so it holds for any number of cycles.
+
+The proofs assume:
+
+* ``rst_n`` is low from the first cycle, every reset lasts at least 32 cycles (specification, section "Reset"), and ``test_mode`` and ``scan_en`` are low. All other inputs are free, and resets may come in mid-traffic.
+* Both copies start from the same power-up state, register by register, except the mutated register, which starts free.
+* The SRAM macros of both copies return the same read data in every cycle, as macros with the same contents would. The miter asserts that every pin that a macro samples agrees (chip selects always, address, data, mask and write enable when selected), so a difference that reaches an SRAM fails the proof.
+* The clock gates are the kit cell's latch and AND gate, which the proof script turns into register enables.
+* Each PE's product and accumulate sum and each requant lane's rounding shift are cut into free values. The cuts keep that equal operands in both copies give equal results, that a zero weight gives a zero product, and that a zero product leaves the addend unchanged. The real logic has these properties, so a cut only adds behaviour. Proof ``advance_q`` keeps the adders of column 2.
+
+Induction needs lemmas that tie the registers of the two copies together:
+
+* ``row_ready``: every register but the row 5 flag is equal, and the two row 5 flags differ only while flags 1 to 4 are clear. The mutant's flag is set during a reset, but the read enable is the AND of all five flags, so it agrees.
+* ``advance_q``: the mutant's copy 2 keeps its value into the first cycle of a reset, so column 2 takes one more edge than in the design. That edge moves column 2's weights down, adds its products into its sums and shifts the activations of columns 1 to 6 one place east, all with every marker clear. Every other register is equal, and the advance copies agree outside a reset. A column 2 weight may differ only where its valid marker is clear, and a column 2 sum and product keep the same total, with the first and last markers clear, until the next common edge makes them equal. An activation register (r, c - k) may differ only while the step that will meet it, k places up column c or in column c's weight skew registers, is not valid. Those words move ahead of every valid step and are never multiplied by a valid weight.
+
+Each proof also runs once on a mutant that does change the ports. The run is bounded at 45 cycles, without lemmas, and must fail:
+
+* ``row_ready_negative`` (``act_store``: ``slot_used[0]`` never reset) fails in cycle 35 on the read chip select of row 0's activation SRAM, because the mutant starts reading a tile that was never written.
+* ``advance_q_negative`` (``advance_ctrl``: ``drain_count`` never reset) fails in cycle 37 on ``refill_ready``, because the mutant holds a configuration beat for a drain that is not there.
+
+``make formal`` passes only when both proofs pass and both runs on the other mutants fail. The four jobs run in parallel and take 2 minutes 34 seconds together (``row_ready`` 151 s, ``advance_q`` 127 s, the two failing runs 72 s and 108 s).
