@@ -1,14 +1,10 @@
 # SRAM PIN STUBS
 # flow/sram_pins.tcl marks the stubs into the SRAM pins dont-touch, which keeps their buffers
-# through the repairs of placement and the clock tree. A diode cannot join such a net (ODB-0373
-# in the antenna repair), so they are released here, and the repairs from here on remove no
-# buffer instead.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-  }
-}
-set ::env(SKIP_BUFFER_REMOVAL) 1
+# through every repair up to this stage's own. A diode cannot join such a net (ODB-0373), so the
+# flow's antenna repair is moved to flow/antenna.tcl, which releases the stubs first. Released
+# here instead, before the repairs, five output stubs with long global routes got chains of up to
+# five wire buffers (run route-3).
+set ::env(SKIP_ANTENNA_REPAIR) 1
 
 source flow/padding.tcl
 

@@ -18,17 +18,19 @@ set dbu [$block getDbUnitsPerMicron]
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set buffer_cell sky130_fd_sc_hd__buf_4
 set output_buffer_cell sky130_fd_sc_hd__buf_8
-set clearance [expr {round(($halo + 2.72) * $dbu)}]   ;# halo and one row
+set clearance [expr {round(($halo + 0.5) * $dbu)}]
 
-# A place outside the halo, on the macro edge that holds the pin
-proc sram_outside {iterm clearance} {
+# The lower left corner of a cell of this master just outside the halo, on the macro edge that
+# holds the pin
+proc sram_outside {iterm master_name clearance} {
+  set master [[ord::get_db] findMaster $master_name]
   set box [[$iterm getInst] getBBox]
   lassign [$iterm getAvgXY] found x y
   set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
   switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-    0 { set x [expr {[$box xMin] - $clearance}] }
+    0 { set x [expr {[$box xMin] - $clearance - [$master getWidth]}] }
     1 { set x [expr {[$box xMax] + $clearance}] }
-    2 { set y [expr {[$box yMin] - $clearance}] }
+    2 { set y [expr {[$box yMin] - $clearance - [$master getHeight]}] }
     3 { set y [expr {[$box yMax] + $clearance}] }
   }
   return [list $x $y]
@@ -50,10 +52,10 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *sram_macro]] {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-  lassign [sram_outside $iterm $clearance] x y
 
   set tie_output [sram_tie_output $net]
   if {$tie_output ne ""} {
+    lassign [sram_outside $iterm sky130_fd_sc_hd__conb_1 $clearance] x y
     set tie [odb::dbInst_create $block $tie_master sram_tie_$ties]
     set tie_net [odb::dbNet_create $block sram_tie_${ties}_net]
     $iterm disconnect
@@ -65,6 +67,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *sram_macro]] {
     continue
   }
 
+  lassign [sram_outside $iterm $buffer_cell $clearance] x y
   set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name sram_input_$buffers -net_name sram_input_${buffers}_net]
@@ -82,7 +85,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *sram_macro]] {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
-  lassign [sram_outside $iterm $clearance] x y
+  lassign [sram_outside $iterm $output_buffer_cell $clearance] x y
   set buffer [insert_buffer -buffer_cell $output_buffer_cell -net [get_nets -of_objects $pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name sram_output_$output_buffers -net_name sram_output_${output_buffers}_net]

@@ -1,15 +1,27 @@
-.PHONY: ci function picture
+.PHONY: ci ci-function ci-layout function eco-function picture
 
 # FUNCTION
 function:
 	signoff run signoff/huningue.toml --only lock,design,bench,coverage,mutants -j 4
 
+eco-function: eco-rtl eco-tests
+	signoff run signoff/huningue_eco.toml --only lock,design,bench,coverage,mutants -j 4
+
 # CONTINUOUS INTEGRATION
-ci: model-check function xcheck
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) scan-sim SCAN_DESIGN=$(RESULTS)/3_place.odb
+# The function checks and the layout run side by side, since global placement is mostly one
+# thread. The layout stops after global placement.
+ci: model-check eco-model-check eco-lint xcheck
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) function
+	$(MAKE) eco-function
+
+ci-layout:
+	$(MAKE) global-place
+	$(MAKE) early PLACED_STAGE=3_3_place_gp
+	$(MAKE) check-floorplan PLACED_STAGE=3_3_place_gp
+	$(MAKE) scan-sim SCAN_DESIGN=$(RESULTS)/3_3_place_gp.odb
 
 # PICTURE
 PICTURE_STAGE ?= 3_place
