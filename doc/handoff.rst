@@ -1,13 +1,23 @@
 Huningue-SSA hand-off views
 ===========================
 
-Huningue-SSA goes to chip integration as a hard block: one flat sky130hd layout with nine SRAM macros, timed for 75 MHz at ss_100C_1v60 in the ``func`` mode. The views below are made from the routed database of the flow (``6_final.odb`` and ``6_final.gds`` in the results folder of the flow variant) by
+Huningue-SSA goes to chip integration as a hard block: one flat sky130hd layout with nine SRAM macros, timed for 75 MHz at ss_100C_1v60 in the ``func`` mode. Both revisions ship, each with the same set of views under the same file names, so the chip takes one folder or the other. The views are made from the final database of a flow variant (``6_final.odb`` and ``6_final.gds`` in its results folder) by
 
 ::
 
     make handoff
 
-which writes them into ``build/handoff/``. Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-liberty``, ``handoff-netlist``, ``handoff-spef``, ``handoff-sdc`` and ``handoff-pins``. A missing or outdated database is built through the flow first. Each openroad session is started with four threads (``HANDOFF_THREADS``), and its log goes to ``build/handoff/work/``, beside the constraints that the timing models were made from.
+which writes the base revision's views into ``build/handoff/base/``, from the flow variant ``FLOW_VARIANT`` (``base`` by default).
+
+The revised revision's views go into ``build/handoff/eco/``, from the ECO's variant ``eco``.
+
+``HANDOFF_REVISION=base`` or ``HANDOFF_REVISION=eco`` narrows any hand-off target to one revision, and ``HANDOFF`` moves the folder. Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-liberty``, ``handoff-netlist``, ``handoff-spef``, ``handoff-sdc`` and ``handoff-pins``. A missing or outdated database is built first, through the flow for the base revision and through the ECO's layout steps for the revised one. Each openroad session is started with four threads (``HANDOFF_THREADS``), and its log goes to the ``work`` folder beside the views, with the constraints that the timing models were made from.
+
+A view is made again whenever its database is newer, and the base revision's database follows the flow's stage stamps. To write the views of a kept database without rebuilding it after a script change, name the database and the GDS as old files::
+
+    make handoff HANDOFF_REVISION=base FLOW_VARIANT=route2 \
+      -o build/flow/results/sky130hd/huningue/route2/6_final.odb \
+      -o build/flow/results/sky130hd/huningue/route2/6_final.gds
 
 A step fails on a missing input, a tool error or an output that is empty or lacks its first keyword (``MACRO``, ``cell``, ``*D_NET``, ``module``, ``create_clock``). It then removes its output, so a failed view is never taken as done by the next run.
 
@@ -45,10 +55,10 @@ Views
      - OpenRCX with the kit's maximum, nominal and minimum rules
      - as named
      - supply nets, coupling below 0.1 fF (grounded)
-   * - ``huningue_func.sdc``
-     - ``write_sdc`` after reading ``constraints/huningue.sdc`` in ``func`` with the clock tree built
+   * - ``huningue_func.sdc``, ``huningue_shift.sdc``
+     - ``write_sdc`` after reading ``constraints/huningue.sdc`` in ``func`` or ``shift`` with the clock tree built
      - ss_100C_1v60
-     - the ``shift`` mode
+     - the other mode
    * - ``huningue.sdc``
      - copy of ``constraints/huningue.sdc``
      - none
@@ -78,7 +88,7 @@ Note the following about the models:
 - They contain the clock tree's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``), setup and hold checks from the inputs, and clock-to-output arcs. They have no power data.
 - They carry no on-chip-variation derate. ``write_timing_model`` sets the constraint file's derates, port delays and output loads aside while it builds the model, so the top applies its own derates to the block like any other cell.
 - The SRAM macros have a typical view only, and it is used at every corner. Their 10% derate in the constraints is set aside too, so paths through an SRAM are estimates at ss and ff.
-- Only the ``func`` mode is modelled. Scan shift (25 MHz) at the top needs flat timing with ``huningue.v``, the SPEF and the source constraints in the ``shift`` mode.
+- Only the ``func`` mode is modelled. Scan shift (25 MHz) at the top needs flat timing with ``huningue.v``, the SPEF and ``huningue_shift.sdc``.
 
 Parasitics
 ----------
@@ -90,7 +100,7 @@ Netlists and constraints
 
 The integrator gets two netlists. ``huningue.v`` has no supply ports and leaves out the cells without signal pins, so it matches the SPEF and serves flat timing and gate-level simulation. ``huningue_power.v`` keeps every cell with its ``VPWR``, ``VGND``, ``VPB`` and ``VNB`` connections to ``VDD`` and ``VSS``, as LVS of the chip needs.
 
-``huningue_func.sdc`` holds the constraints as the timer reads them at sign-off, with every command expanded. Its port delays refer to a register clock pin inside the block (``-reference_pin``), chosen for the mean clock arrival at ss, so it serves flat timing with ``huningue.v`` and the SPEF. It cannot be read against the Liberty models. ``huningue.sdc`` is the source, which needs ``/opt/signoff/sdc.tcl`` and the Tcl variables ``SIGNOFF_MODE`` (``func`` or ``shift``) and ``clock_tree_built``.
+``huningue_func.sdc`` and ``huningue_shift.sdc`` hold the constraints of each mode as the timer reads them at sign-off, with every command expanded. The shift file has the 40 ns clock and holds ``scan_en`` and ``test_mode`` at 1. Their port delays refer to a register clock pin inside the block (``-reference_pin``), chosen for the mean clock arrival at ss, so they serve flat timing with ``huningue.v`` and the SPEF. They cannot be read against the Liberty models. ``huningue.sdc`` is the source, which needs ``/opt/signoff/sdc.tcl`` and the Tcl variables ``SIGNOFF_MODE`` (``func`` or ``shift``) and ``clock_tree_built``.
 
 Pin order
 ---------

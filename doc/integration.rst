@@ -1,0 +1,331 @@
+Huningue-SSA chip integration
+=============================
+
+Huningue-SSA goes into the chip as one hard block with nine SRAM macros inside. It takes its refill stream from the feature-map buffer, across the die, on its west edge and sends its results out of its east edge. The base revision is the one that goes into the chip floorplan now. Its views come from the final database of run route-2 and are described in the hand-off note (Huningue-SSA hand-off views). The revised revision has the same outline, pins and power pins, so it can replace the base revision without a change to the chip floorplan. Both revisions ship, because the revised revision's packet order still awaits the DMA owner's approval.
+
+The block is not signed off. Run route-2 leaves two sign-off checks open inside the block: electrical (71 slew and 3 capacitance pins over at ss, and two scan inputs without a port buffer) and one antenna net. Neither changes the outline, the pins or the port budgets below.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (LEF ``SIZE``)
+     - 2,784.26 x 2,001.04 um, 5.571 mm2
+   * - core, from the die origin
+     - x 10.12 to 2,774.26, y 10.88 to 1,991.04 (2,764.14 x 1,980.16 um, 5.473 mm2)
+   * - aspect
+     - 1.40 to 1 for the core, 1.39 to 1 for the die
+   * - orientation
+     - R0, so that the refill pins face west and the result pins face east
+
+The height is set by the stack of SRAMs, and the width by 46% utilization at the floorplan stage (specification, section "Floorplan"). The margin of about 10 um between the die edge and the core holds no cells.
+
+Pins
+----
+
+Every signal pin is a 0.3 um wide shape that reaches 0.6 um into the block from the die edge. The north edge has no pins. The pin-order view (``huningue_pins.txt``) gives the centre of every pin. The table lists the edges in the order of that file, with coordinates from the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span (um)
+     - pitch (um)
+     - ports, in order
+   * - west
+     - met3
+     - y 1,514.02 to 1,907.74
+     - 5.44 to 6.12
+     - south to north: ``refill_data[0]`` to ``refill_data[63]``, ``refill_last``, ``refill_ready``, ``refill_type[0]``, ``refill_type[1]``, ``refill_valid`` (69)
+   * - south
+     - met2
+     - x 1,400.01 to 1,589.99
+     - about 10
+     - west to east: ``scan_in[7]`` to ``scan_in[0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk`` (x 1,509.95), ``scan_out[0]`` to ``scan_out[7]`` (20)
+   * - east
+     - met3
+     - y 264.86 to 757.18
+     - 7.48 to 8.16
+     - south to north: ``result_credit``, ``result_data[0]`` to ``result_data[63]``, ``result_valid`` (66)
+
+The sides follow the data flow. The refill bus enters on the upper part of the west edge, above the activation SRAMs. ``reorder`` and ``result_port`` sit east of the array, beside the result pins. The clock pin lies under the west half of the array, where the block's own tree starts. ``test_mode`` and ``scan_en`` must be tied low, or driven low by the chip's test controller, in functional operation.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's horizontal met5 straps, which cross the whole core, SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - first and last strap (lower edge, y um)
+     - width
+     - pitch
+   * - ``VDD``
+     - 72
+     - 37.28, 1,968.48
+     - 1.6 um
+     - 27.2 um
+   * - ``VSS``
+     - 73
+     - 23.68, 1,982.08
+     - 1.6 um
+     - 27.2 um
+
+Every strap runs from x 10.12 to 2,774.26. ``VDD`` and ``VSS`` straps alternate 13.6 um apart. Over the block, the chip's horizontal met5 straps must lie exactly on the block's straps, so the block's origin must be placed such that its straps fall on the chip's met5 tracks of the same net. No other met5 wire may cross the block. Inside, met5 reaches the met4 straps of the standard-cell area and the SRAMs' met4 rings through via4.
+
+The block's static IR drop is 0.06% on ``VDD`` and 0.05% on ``VSS`` with the supply applied at every one of its met5 straps. The chip's own drop to those pins adds to this, within the 3% per rail that the chip and the block share.
+
+Halo and keep-outs
+------------------
+
+The abstract obstructs every layer from the wells to met5 over the block, from y 0 to 1,991.28. The top's router therefore reaches the block only at its pin shapes and at the met5 straps, and must not route across it. The strip along the north edge above y 1,991.28 holds no shape of the block, and the abstract leaves it open.
+
+We ask for a placement halo of 10 um around the die, the same halo that the block keeps around its own SRAMs. It keeps the chip's cells and rails clear of the pin shapes, so that every pin can be reached on its own layer.
+
+Routing layers
+--------------
+
+Signals inside the block use met1 to met4 only, and met5 carries power only. The pins are on met2 (south) and met3 (west and east). Nets that the chip routes into the block's inputs must be checked for antennas on the chip's GDS, because the abstract carries no antenna figures.
+
+Clock
+-----
+
+``clk`` drives the root inverter of the block's own tree, which sits at the pin. The tree is built and balanced inside the block, and the chip's tree treats ``clk`` as a single sink with the insertion delay below. The same tree serves both modes (``func`` at 75 MHz and ``shift`` at 25 MHz). Insertion from the ``clk`` pin to the register and SRAM clock pins (7,446 sinks), measured on the final database of run route-2 with the hand-off SPEF of each corner (run record "Designed tree in the flow, and the repair round on the routed database", section "Clock tree after routing"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - skew (ns)
+     - clock-path slew (ns)
+   * - ss_100C_1v60
+     - 1.596
+     - 2.400
+     - 2.627
+     - 0.425
+     - 0.221
+   * - tt_025C_1v80
+     - 0.930
+     - 1.372
+     - 1.491
+     - 0.251
+     - 0.139
+   * - ff_n40C_1v95
+     - 0.651
+     - 0.945
+     - 1.030
+     - 0.178
+     - 0.098
+
+The largest insertion is 2.63 ns at ss, within the 3.0 ns that the neighbours' port budgets assume. The port budgets below count from the mean arrival at the block's registers, not from the ``clk`` pin. The chip's tree must therefore deliver ``clk`` to the pin earlier than to the neighbours' registers by about the mean insertion (2.40 ns at ss), or the difference comes out of the neighbours' budgets. The Liberty models also carry an insertion range for the top's timer (``min_clock_tree_path`` and ``max_clock_tree_path``), but the budgets rest on the table above. ``clk`` presents 42.6 fF in the ss model.
+
+Port budgets
+------------
+
+The figures are the time outside the block, from the constraints of both modes. The ``shift`` mode keeps them against its 40 ns clock. The time left inside the block is derived in the specification (section "Timing budget").
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - outside, max (ns)
+     - outside, min (ns)
+   * - ``refill_valid``, ``refill_type``, ``refill_last``, ``refill_data``
+     - in
+     - 8.7
+     - 0.0
+   * - ``refill_ready``
+     - out
+     - 8.7
+     - 0.0
+   * - ``result_credit``
+     - in
+     - 6.0
+     - 0.0
+   * - ``result_valid``, ``result_data``
+     - out
+     - 6.0
+     - 0.0
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 4.0
+     - 0.0
+   * - ``scan_out``
+     - out
+     - 4.0
+     - 0.0
+
+The block was timed with every input driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. The Liberty models take the chip's own slews and loads instead. ``rst_n`` is not clocked. It is asserted asynchronously and released through the block's own synchronizer, so the chip needs no synchronizer for it. The constraints bound it to 10 ns from the pin to the registers, without a hold check.
+
+Reset
+-----
+
+``rst_n`` must stay low for at least 32 cycles of a running ``clk``. A reset of the block alone must also last until the result receiver has freed every entry and returned its last credit, because the block's credit counter restarts at 8 and ignores the credits that arrive during reset. When the receiver is reset together with the block, it must come out of reset empty, owing no credit. ``refill_ready`` rises at the third rising edge of ``clk`` after ``rst_n`` rises. The rule and its reasons are in the specification (section "Reset") and the interface note (section "Reset").
+
+What the views leave out
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - leaves out
+     - the chip covers it by
+   * - GDS
+     - metal density fill
+     - its own fill over the block (next section)
+   * - LEF
+     - antenna figures and the block's wiring, which is one solid obstruction
+     - an antenna check of the nets into the block on the chip's GDS
+   * - Liberty, per corner
+     - derates, the ``shift`` mode and power; the SRAMs have a typical view only, so paths through them are estimates at ss and ff
+     - its own derates on the block, and flat timing of ``shift`` with the netlist, the SPEF and ``huningue_shift.sdc``
+   * - ``huningue.v``
+     - supplies, taps, decap and fill cells
+     - ``huningue_power.v`` for LVS
+   * - SPEF, per corner
+     - supply nets; coupling below 0.1 fF is grounded
+     -
+   * - SDC, per mode
+     - nothing, but its port delays refer to a clock pin inside the block, so it cannot be read against the Liberty models
+     - the Liberty models for timing at the top, and the SDC for flat timing only
+   * - pin order
+     - the supply pins
+     - the met5 straps in the LEF
+
+Metal density fill
+------------------
+
+The block adds no metal density fill, and its DRC run did not judge the density rules. Fill for the block's area is therefore left to the chip's fill step, on the merged GDS, and the density rules are judged there for the first time. The block's SPEF holds no fill.
+
+Revised revision
+----------------
+
+The revised revision is a scripted ECO on the base revision's routed database. It keeps the floorplan, the SRAMs, the pins and their order, the power grid, the clock tree and the order of the scan chains, and it adds or moves at most 200 cells. Its LEF and pin order must match the base revision's (apart from the first comment line of the pin order, which names the database). A difference is a fault of the ECO.
+
+It adds three flops, and each joins an existing clock leaf and one of the shortest scan chains, so the chains stay within one register of each other. The tester's chain lengths for the revised revision come from its own chain list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - reset
+     - meaning
+   * - ``bank_idle[0]``, ``bank_idle[1]``
+     - ``refill_port``
+     - 0, 1
+     - bank b may be written while the array runs
+   * - ``write_both``
+     - ``weight_store``
+     - 0
+     - the weight packet being written runs on through both banks
+
+The weight store becomes two banks of 256 steps, and the new header fields below choose them. The base revision ignores every one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - bits
+     - field
+   * - configuration
+     - 28
+     - bank that the layer reads
+   * - configuration
+     - 29
+     - the layer's weights use both banks (required when P x K is above 256)
+   * - weight header
+     - 0
+     - bank that the packet fills
+   * - weight header
+     - 1
+     - the packet fills both banks from step 0
+   * - weight header
+     - 15:8
+     - start step in the bank, read only for an idle bank and with bit 1 at 0
+
+The clock insertion and slack figures above are the base revision's. The revised revision's own sign-off gives its figures.
+
+Packet order for the revised revision
+-------------------------------------
+
+The revised revision loads the next layer's weights into the idle bank while the current layer runs, but only when the DMA sends them in the order below (specification, sections "Sending order", "Splitting a weight set" and "Layer switch"). After reset bank 0 is in use and bank 1 is idle. Each configuration that is taken names the bank in use, and the other bank is then idle (neither, for a layer on both banks).
+
+1. Send each layer's weights before its configuration, into the idle bank, and name that bank in the configuration.
+2. Split the weights into packets that fit between two tiles of the running layer. Each tile of the running layer leaves a refill slack of (P - 3) x K beats, with P and K of the running layer, and a packet of n steps takes 2n + 1 beats. Within the slack and with the refill stream never idle, the next layer's weights cost no array cycle. At P = 3 there is no slack. Beats above the slack stall the array by as many cycles once the lead of the two stored tiles is used up.
+3. Give each packet its start step, and end every packet inside its bank (start step plus steps at most 256).
+4. Never put a packet inside a tile.
+5. Between the first weight packet for an idle bank and the configuration of the layer that reads it, send no weight packet of any other layer.
+6. For a layer of more than 256 steps, set the both-banks bit in its configuration and in every one of its weight headers. Its weights wait until the running layer has drained, as in the base revision, and the weights of the layer after it load the same way, since no bank is idle while it runs.
+7. Send this order to the revised revision only. The base revision takes a weight header only once the running layer has drained and writes it from step 0, so a packet between the running layer's tiles would overwrite that layer's weights before its remaining tiles run.
+
+The block checks neither rule 3 nor rule 5 and flags no error when either is broken. The base revision's order (configuration, weights, tiles) still runs correctly on the revised revision, with the weights loaded after the running layer has drained, provided that the both-banks bits of rule 6 are set.
+
+An example with layer A at K = 8 and P = 8 (64 steps, bank 0) followed by layer B at K = 8 and P = 6 (48 steps, bank 1). A's slack is (8 - 3) x 8 = 40 beats per tile, so B's weights go in three packets of 16 steps (33 beats each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - packet
+     - fields
+     - beats
+   * - 1
+     - A configuration
+     - K 8, P 8, bank 0
+     - 1
+   * - 2
+     - A weights
+     - bank 0, start 0, 64 steps
+     - 129
+   * - 3
+     - A tile 0
+     -
+     - 24
+   * - 4
+     - B weights
+     - bank 1, start 0, 16 steps
+     - 33
+   * - 5
+     - A tile 1
+     -
+     - 24
+   * - 6
+     - B weights
+     - bank 1, start 16, 16 steps
+     - 33
+   * - 7
+     - A tile 2
+     -
+     - 24
+   * - 8
+     - B weights
+     - bank 1, start 32, 16 steps
+     - 33
+   * - 9
+     - A tiles 3 to the last
+     -
+     - 24 each
+   * - 10
+     - B configuration
+     - K 8, P 6, bank 1
+     - 1
+   * - 11
+     - B tiles
+     -
+     - 24 each
+
+A is the first layer after reset, so its weights in bank 0 are written at once, before any tile. The next layer, C, goes into bank 0, and its first weight packet may follow B's configuration, between B's tiles, within B's slack of (6 - 3) x 8 = 24 beats (packets of up to 11 steps).
