@@ -1,7 +1,29 @@
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco checks-base checks-eco
 
 # SIGN-OFF
-# The full run records its figures in runs/signoff.csv.
+# Both revisions, each level recorded in runs/signoff.csv, then the project's own checks on both
+# layouts. The revised revision is the ECO on the base revision's final database.
 SIGNOFF_JOBS ?= 8
-signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+
+signoff: signoff-base signoff-eco checks-base checks-eco
+
+signoff-base: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	signoff run signoff/huningue.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-eco: eco-layout
+	signoff run signoff/huningue_eco.toml -j $(SIGNOFF_JOBS) --record
+
+checks-base: $(RESULTS)/6_final.odb
+	$(MAKE) formal
+	$(MAKE) xcheck
+	$(MAKE) scan-sim
+	$(MAKE) clock-report
+	$(MAKE) check-floorplan
+
+checks-eco: eco-layout
+	$(MAKE) eco-rtl
+	$(MAKE) xcheck XCHECK_RTL=$(ECO_RTL_ROOT)/rtl XCHECK_WORK=build/xcheck-eco
+	$(MAKE) scan-sim SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt
+	$(MAKE) clock-report CLOCK_DESIGN=$(ECO_RESULTS)/6_final.odb
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(ECO_RESULTS)/6_final.odb \
+	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl

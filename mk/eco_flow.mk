@@ -1,0 +1,59 @@
+.PHONY: eco-synth eco-layout
+
+# REVISED REVISION
+# The ECO runs in flow variant eco, beside the base revision's variants. ECO_BASE_VARIANT names the
+# variant whose routed database it patches.
+ECO_VARIANT = eco
+ECO_BASE_VARIANT ?= base
+ECO_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_VARIANT)
+ECO_BASE_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_BASE_VARIANT)
+# The thread count goes to the flow's own make only. Given on this make's command line, NUM_CORES
+# would change the hash of every stamp of the base revision and so rebuild it.
+ECO_THREADS ?= 4
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+           FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(WORK) NUM_CORES=$(ECO_THREADS)
+eco_stage = $(ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) ECO_BASE_VARIANT=$(ECO_BASE_VARIANT)
+
+# SYNTHESIS
+# The patched copy goes through the base revision's Yosys settings unchanged, so that registers
+# keep the names that they have in the base netlist.
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+$(ECO_RESULTS)/1_2_yosys.v: $(RTL) $(ECO_RTL_PATCH) $(SYNTH_STAMP) $(VIEWS)
+	$(MAKE) --no-print-directory -f mk/eco.mk eco-rtl
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys VERILOG_FILES="$$(echo $(ECO_RTL_ROOT)/rtl/*.sv)"
+
+# LAYOUT
+# eco/layout.tcl patches the base revision's final database and routes the changed nets;
+# eco/timing.tcl judges it on parasitics extracted in a session of their own; eco/antenna.tcl
+# adds diodes and filler. The flow's own steps then write the final database, netlist and GDS,
+# and eco/report.tcl lists the cells added, moved, resized and removed. Each target is removed
+# first, so that a failed step leaves nothing behind for the next.
+eco-layout: $(ECO_RESULTS)/6_final.gds $(WORK)/reports/sky130hd/huningue/$(ECO_VARIANT)/6_eco_cells.rpt
+
+ECO_BASE_FILES = $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_RESULTS)/scan_chains.txt
+
+$(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_FILES) eco/layout.tcl eco/netlist_patch.py \
+    eco/repair.tcl flow/padding.tcl flow/plan.tcl
+	rm -f $@ $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(call eco_stage,eco/layout.tcl,5_3_eco_layout)
+	test -f $@
+
+$(ECO_RESULTS)/5_3_eco2.odb: $(ECO_RESULTS)/5_3_eco.odb eco/timing.tcl eco/repair.tcl flow/extract.tcl
+	rm -f $@
+	$(call eco_stage,flow/extract.tcl,5_3_eco_extract) EXTRACT_ODB=5_3_eco.odb
+	$(call eco_stage,eco/timing.tcl,5_3_eco_timing)
+	test -f $@
+
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_eco2.odb eco/antenna.tcl flow/net_names.tcl flow/extract.tcl
+	rm -f $@
+	$(call eco_stage,eco/antenna.tcl,5_3_eco_antenna)
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_3_fillcell.odb
+	rm -f $@
+	$(ECO_ORFS) do-5_route do-5_route.sdc do-finish do-gds
+
+$(WORK)/reports/sky130hd/huningue/$(ECO_VARIANT)/6_eco_cells.rpt: $(ECO_RESULTS)/6_final.gds eco/report.tcl
+	$(call eco_stage,eco/report.tcl,6_eco_report)
