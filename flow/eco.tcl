@@ -220,6 +220,7 @@ proc eco_snapshot {} {
 proc eco_legalise {label} {
   set block [ord::get_db_block]
   set locked {}
+  set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name]
@@ -227,13 +228,33 @@ proc eco_legalise {label} {
         && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend moving [sta::find_instance $name]
     }
+  }
+  # A new cell that abuts a routed one can leave the router no access point on the routed
+  # cell's pin (DRT-1231 on a flip-flop's RESET_B, run route-3), so moving cells keep a site free
+  # on each side.
+  if {[llength $moving]} {
+    set_placement_padding -instances $moving -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  set resized [open $::env(REPORTS_DIR)/5_3_eco_resized_[string map {{ } _} $label].txt w]
+  set resized_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::masters $name] ne [[$inst getMaster] getName]} {
+      puts $resized "$name [dict get $::masters $name] [[$inst getMaster] getName]"
+      incr resized_count
+    }
+  }
+  close $resized
+  utl::info FLW 971 "ECO $label: $resized_count cells resized."
 
   set rerouted 0
   set added 0

@@ -78,6 +78,10 @@ proc eco_diodes {round} {
       lappend locked $inst
     }
   }
+  # New diodes keep a site free on each side, as the repair round's new cells do.
+  if {[llength $added]} {
+    set_placement_padding -instances [lmap diode $added { sta::find_instance [$diode getName] }] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
