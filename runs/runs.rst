@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1 and route-2; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) and eco.rst (tree-2, eco-1, route-2).
+Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b) and revision.rst (eco-trial).
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,43 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 0 (router and DRC deck), LVS clean
      - 564,720 (sign-off's cell area)
      - designed tree and the repair round on the routed database; sign-off open on electrical and one antenna net; record eco.rst
+   * - route-3
+     - 1bd4684
+     - detailed routing; the repair round stops in the router (DRT-1231, three attempts)
+     - +0.346 (round's extraction, before repair)
+     - 0
+     - +0.093
+     - 0
+     - 0 (router)
+     - 2,606,055 (flow's design area after routing)
+     - SRAM pin buffers and tie cells at placement, scan_in port buffers; 305 slew pins on nets with stacked diodes; record route3.rst
+   * - route-3 before its round (variant pre3)
+     - 1bd4684
+     - GDS and full sign-off
+     - +0.346
+     - 0
+     - +0.089
+     - 0
+     - 0 (router and DRC deck), LVS clean
+     - 552,436 (sign-off's cell area)
+     - sign-off open only on electrical (305 slew, 2 capacitance pins); antenna and port buffers pass; record route3.rst
+   * - grt3b
+     - ea63e49 (global routing only, 4 threads, on route-3's clock tree)
+     - global routing
+     - worst slack +1.10 (flow's report)
+     -
+     -
+     - 0
+     -
+     -
+     - stubs kept through the global-route repair: 2 slew and 4 capacitance pins over, every SRAM stub direct; record route3.rst
+   * - eco-trial
+     - 992d977 (ECO stage on route-2's final database)
+     - GDS and full sign-off of the revised revision
+     - +0.414
+     -
+     - +0.090
+     - 0
+     - not run (GDS rewritten during the sign-off)
+     -
+     - sign-off's frozen figures: 138 cells added, 2 moved, 4 resized, 45 removed; equivalence and gate simulation of the final netlist fail; record revision.rst
