@@ -93,8 +93,8 @@ reason = "Lock-up latches where a scan chain passes from one clock branch to ano
 [frozen]
 start = "build/flow/results/sky130hd/huningue/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["*bank_idle*", "*write_both*"]
-reason = "The three flops of the revised revision (the idle-bank flags and the both-banks write flag) are new sinks of existing clock-tree leaves."
+except = ["*bank_idle*", "*write_both*", "patch_lockup_*"]
+reason = "The three flops of the revised revision (the idle-bank flags and the both-banks write flag) are new sinks of existing clock-tree leaves, and so are the lock-up latches where they join a scan chain on another clock branch."
 
 # At most 200 cells added or moved, as the requirement allows an ECO
 [[goal]]
