@@ -76,7 +76,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run took 32 minutes on the build machine with other runs beside it.
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run at commit 3bc7358 took 30 minutes on the build machine with other runs beside it.
 
 `make signoff` builds the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). The base flow takes about four hours at 8 threads (79 minutes of detailed routing on route-3) and each sign-off about 50 minutes. `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/).
 
