@@ -53,7 +53,9 @@ gds: $(RESULTS)/6_final.gds
 
 STAMPS = $(WORK)/stamps/$(FLOW_VARIANT)
 FLOW_VARIABLES := $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' $(CONFIG))
-FLOW_OVERRIDES = $(filter $(addsuffix =%,$(FLOW_VARIABLES)),$(MAKEOVERRIDES))
+# The thread count is left out: it changes no result that a stage keeps (runs repeat at a fixed
+# count, which flow/config.mk sets), and a check run with its own count must not rebuild the flow.
+FLOW_OVERRIDES = $(filter-out NUM_CORES=%,$(filter $(addsuffix =%,$(FLOW_VARIABLES)),$(MAKEOVERRIDES)))
 config_section = awk '/^\# [A-Z ]+$$/ { keep = index("$(1)", substr($$0, 3)) > 0 } keep' $(CONFIG)
 
 # stamp(NAME, FILES, CONFIG SECTIONS)

@@ -185,6 +185,10 @@ class Signatures:
         self.cells = cells
         self.seed = seed
         self.values = {'0': 0, '1': MASK, 'x': 0, 'z': 0}
+        self.identifiers = {}
+
+    def identifier(self, net):
+        return self.identifiers.setdefault(net, len(self.identifiers))
 
     def leaf(self, key):
         digest = hashlib.sha256(('%s:%s' % (self.seed, key)).encode()).digest()
@@ -245,6 +249,180 @@ class Signatures:
         return self.values[net]
 
 
+
+# PROOFS
+# A signature match is only likely equality: two nets that differ under a rare condition (a header
+# taken in one state, say) can agree on all WIDTH patterns. Each reuse of an existing net is
+# therefore proved with z3 over the two combinational cones, with the registers, macro outputs and
+# ports as shared free inputs; a candidate whose proof fails or is undecided within the time limit
+# is not reused. The same proof decides, for endpoints of the modules that the RTL patch touches,
+# whether an endpoint whose signatures agree is really unchanged.
+PROOF_TIMEOUT_MS = 20000
+REUSE_CANDIDATES = 4
+PROOF_BATCH = 500
+
+
+def liberty_smt(function):
+    tokens = re.findall(r"[A-Za-z_]\w*|[!&|^+*()']|[01]", function)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def parse_or():
+        terms = [parse_xor()]
+        while peek() in ('|', '+'):
+            take()
+            terms.append(parse_xor())
+        return terms[0] if len(terms) == 1 else ('or', terms)
+
+    def parse_xor():
+        terms = [parse_and()]
+        while peek() == '^':
+            take()
+            terms.append(parse_and())
+        result = terms[0]
+        for term in terms[1:]:
+            result = ('xor', [result, term])
+        return result
+
+    def parse_and():
+        terms = [parse_unary()]
+        while peek() is not None and (peek() in ('&', '*', '!', '(') or re.match(r'[A-Za-z_01]', peek())):
+            if peek() in ('&', '*'):
+                take()
+            terms.append(parse_unary())
+        return terms[0] if len(terms) == 1 else ('and', terms)
+
+    def parse_unary():
+        if peek() == '!':
+            take()
+            return ('not', [parse_unary()])
+        token = take()
+        if token == '(':
+            node = parse_or()
+            if take() != ')':
+                raise SystemExit('ECO patch: unbalanced Liberty function %r' % function)
+        elif token in ('0', '1'):
+            node = ('const', token == '1')
+        else:
+            node = ('pin', token)
+        while peek() == "'":
+            take()
+            node = ('not', [node])
+        return node
+
+    tree = parse_or()
+    if position[0] != len(tokens):
+        raise SystemExit('ECO patch: unparsed Liberty function %r' % function)
+
+    def emit(node, names):
+        kind, value = node
+        if kind == 'pin':
+            return names[value]
+        if kind == 'const':
+            return 'true' if value else 'false'
+        return '(%s %s)' % (kind, ' '.join(emit(child, names) for child in value))
+    return lambda names: emit(tree, names)
+
+
+class Prover:
+    def __init__(self, cells):
+        self.cells = cells
+        self.functions = {}
+        self.proved = 0
+        self.refuted = 0
+        self.undecided = 0
+
+    def smt_function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            self.functions[key] = liberty_smt(self.cells[master]['pins'][pin]['function'])
+        return self.functions[key]
+
+    # Definitions of a net's cone, in order, with leaves declared once per query.
+    def cone(self, values, prefix, net, lines, leaves, defined):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = '%s%d' % (prefix, values.identifier(current))
+            if name in defined:
+                stack.pop()
+                continue
+            if current in ('0', '1', 'x', 'z') and current not in values.netlist.drivers:
+                lines.append('(define-fun %s () Bool %s)' % (name, 'true' if current == '1' else 'false'))
+                defined.add(name)
+                stack.pop()
+                continue
+            kind, inst, pin = values.driver_kind(current)
+            if kind != 'gate':
+                key = values.leaf_key(current)
+                inverted = False
+                if kind == 'state' and pin.endswith('_N') and pin[:-2] in values.netlist.insts[inst]['pins']:
+                    key = '%s/%s' % (inst, pin[:-2])
+                    inverted = True
+                leaf = 'L%d' % leaves.setdefault(key, len(leaves))
+                if leaf not in defined:
+                    lines.append('(declare-const %s Bool)' % leaf)
+                    defined.add(leaf)
+                lines.append('(define-fun %s () Bool %s)' % (name, '(not %s)' % leaf if inverted else leaf))
+                defined.add(name)
+                stack.pop()
+                continue
+            master = values.netlist.insts[inst]['master']
+            cell = self.cells[master]
+            pins = values.netlist.insts[inst]['pins']
+            missing = [pins[input_pin][1] for input_pin in cell['inputs'] if input_pin in pins
+                       and '%s%d' % (prefix, values.identifier(pins[input_pin][1])) not in defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            names = {input_pin: ('%s%d' % (prefix, values.identifier(pins[input_pin][1])) if input_pin in pins else 'false')
+                     for input_pin in cell['inputs']}
+            lines.append('(define-fun %s () Bool %s)' % (name, self.smt_function(master, pin)(names)))
+            defined.add(name)
+            stack.pop()
+        return '%s%d' % (prefix, values.identifier(net))
+
+    # pairs: [(database net, revised net, inverted)]; returns 'equal', 'differ' or 'undecided' each.
+    def prove(self, database_values, revised_values, pairs):
+        lines = ['(set-option :timeout %d)' % PROOF_TIMEOUT_MS]
+        leaves = {}
+        defined = set()
+        queries = []
+        for database_net, revised_net, inverted in pairs:
+            left = self.cone(database_values, 'D', database_net, lines, leaves, defined)
+            right = self.cone(revised_values, 'R', revised_net, lines, leaves, defined)
+            queries.append('(push 1)\n(assert (not (= %s %s)))\n(check-sat)\n(pop 1)'
+                           % (left, '(not %s)' % right if inverted else right))
+        with tempfile.NamedTemporaryFile('w', suffix='.smt2', delete=False) as file:
+            file.write('\n'.join(lines + queries) + '\n')
+            path = file.name
+        try:
+            result = subprocess.run(['z3', '-smt2', path], capture_output=True, text=True)
+        finally:
+            os.unlink(path)
+        answers = [line.strip() for line in result.stdout.splitlines() if line.strip()]
+        if len(answers) != len(pairs) or any(answer not in ('sat', 'unsat', 'unknown', 'timeout') for answer in answers):
+            raise SystemExit('ECO patch: z3 gave %d answers for %d queries: %s %s'
+                             % (len(answers), len(pairs), result.stdout[-500:], result.stderr[-500:]))
+        verdicts = []
+        for answer in answers:
+            if answer == 'unsat':
+                self.proved += 1
+                verdicts.append('equal')
+            elif answer == 'sat':
+                self.refuted += 1
+                verdicts.append('differ')
+            else:
+                self.undecided += 1
+                verdicts.append('undecided')
+        return verdicts
+
 # ENDPOINTS
 # Register, clock-gate and macro inputs other than clocks, and output ports. Scan pins exist in
 # the database only, so they are never compared.
@@ -270,7 +448,7 @@ def endpoints(netlist, cells):
 
 # PATCH
 class Patch:
-    def __init__(self, database, revised, cells, database_values, revised_values):
+    def __init__(self, database, revised, cells, database_values, revised_values, prover):
         self.database = database
         self.revised = revised
         self.cells = cells
@@ -285,6 +463,8 @@ class Patch:
         self.removed = []
         self.reused = 0
         self.count = 0
+        self.prover = prover
+        self.rejected = []         # (revised net, database net, verdict) of candidates not reused
         self.names = {inst['name'] for inst in database.insts.values()} | set(database.net_names.values())
         x0, y0, x1, y1 = database.region
         self.anchor = ((x0 + x1) / 2, (y0 + y1) / 2)
@@ -327,12 +507,21 @@ class Patch:
             net = self.database.insts[inst]['pins'][cell['inputs'][0]][1]
             depth += 1
 
+    # The cheapest candidates whose equality z3 proves; none if no candidate of the first few is
+    # proved.
     def reuse(self, revised_net, invert=False):
         value = self.revised_values.value(revised_net)
         candidates = self.candidates.get(~value & MASK if invert else value, [])
         if not candidates:
             return None
-        return min(candidates, key=lambda net: (self.cost(net), net))
+        candidates = sorted(candidates, key=lambda net: (self.cost(net), net))[:REUSE_CANDIDATES]
+        verdicts = self.prover.prove(self.database_values, self.revised_values,
+                                     [(net, revised_net, invert) for net in candidates])
+        for net, verdict in zip(candidates, verdicts):
+            if verdict == 'equal':
+                return net
+            self.rejected.append((self.revised.net_names.get(revised_net, revised_net), net, verdict))
+        return None
 
     def materialize(self, revised_net):
         if revised_net in self.mapped:
@@ -511,6 +700,7 @@ def main():
     database_points = endpoints(database, cells)
     revised_points = endpoints(revised, cells)
     changed = {}
+    agreeing = []
     for key, revised_net in sorted(revised_points.items()):
         if key.startswith('port:scan_out'):
             continue
@@ -518,6 +708,30 @@ def main():
             continue
         if database_values.value(database_points[key]) != revised_values.value(revised_net):
             changed[key] = revised_net
+        else:
+            agreeing.append(key)
+
+    # Endpoints whose signatures agree are proved unchanged with z3, in batches; one that differs
+    # joins the changed endpoints, and one left undecided stops the patch.
+    prover = Prover(cells)
+    undecided = []
+    found = []
+    for start in range(0, len(agreeing), PROOF_BATCH):
+        batch = agreeing[start:start + PROOF_BATCH]
+        verdicts = prover.prove(database_values, revised_values,
+                                [(database_points[key], revised_points[key], False) for key in batch])
+        for key, verdict in zip(batch, verdicts):
+            if verdict == 'differ':
+                changed[key] = revised_points[key]
+                found.append(key)
+            elif verdict == 'undecided':
+                undecided.append(key)
+    print('ECO patch: %d endpoints compared, %d differ by signature, %d more differ by proof (%s), %d proved unchanged.'
+          % (len(agreeing) + len(changed) - len(found), len(changed) - len(found), len(found),
+             ', '.join(found[:8]) or 'none', prover.proved))
+    if undecided:
+        raise SystemExit('ECO patch: %d endpoints are undecided after %d ms each: %s'
+                         % (len(undecided), PROOF_TIMEOUT_MS, ', '.join(undecided[:10])))
     missing = sorted(registers(database, cells) - registers(revised, cells))
     if missing:
         raise SystemExit('ECO patch: registers of the database are gone from the revised netlist: %s'
@@ -527,7 +741,7 @@ def main():
             raise SystemExit('ECO patch: output port %s changes function, which this patch does not handle.' % key)
 
     # BUILD
-    patch = Patch(database, revised, cells, database_values, revised_values)
+    patch = Patch(database, revised, cells, database_values, revised_values, prover)
     points = {}
     for key, revised_net in changed.items():
         points.setdefault(patch.rewire_point(key, changed), revised_net)
@@ -567,6 +781,11 @@ def main():
     print('ECO patch: %d endpoints change, %d rewired pins, %d new registers, %d new cells, '
           '%d nets reused, %d cells removed.' % (len(changed), len(patch.rewired), len(patch.new_flops),
                                                  len(patch.new_cells), patch.reused, len(patch.removed)))
+    print('ECO patch: %d reuse candidates rejected by proof (%d refuted, %d undecided).'
+          % (len(patch.rejected), sum(1 for item in patch.rejected if item[2] == 'differ'),
+             sum(1 for item in patch.rejected if item[2] == 'undecided')))
+    for revised_name, database_net, verdict in patch.rejected[:20]:
+        print('ECO patch: %s not taken from %s (%s).' % (revised_name, database_net, verdict))
 
 
 if __name__ == '__main__':

@@ -298,8 +298,40 @@ global_route -end_incremental
 
 # ROUTING
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net that this round did
+# not touch, whose wires it rips up near a new cell: on run route-3, three times on a register's
+# RESET_B whose cell neither moved nor changed. The pins named in such errors lose their nets'
+# wires, so that the router routes those nets whole from their guides, and the route is tried
+# again, at most three times. Any other error stops the round.
+proc eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} { return }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || $attempt == 3} {
+      utl::error FLW 941 "ECO: detailed routing failed ($message) in attempt $attempt."
+    }
+    foreach {match pin} $pins {
+      # The name is the database's own, with its escapes.
+      set name $pin
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 942 "ECO: DRT-1231 names $name, which is no connected instance pin."
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      utl::warn FLW 943 "ECO: DRT-1231 on $name in attempt $attempt; the wires of [$net getName] are removed and the route is tried again."
+    }
+  }
+}
+
 if {$rerouted > 0} {
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
 }
 # Rerouted nets can break the antenna rules again, and each repair needs another route. Here only
 # SRAM inputs are buffered; diodes are added by flow/eco_antenna.tcl in a session of its own,
@@ -320,7 +352,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_route -end_incremental
   if {$buffered == 0} break
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
   eco_check_routed "antenna round $round"
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
