@@ -5,7 +5,9 @@ export TMPDIR = /tmp
 
 WORK = build/flow
 RESULTS = $(WORK)/results/sky130hd/huningue/$(FLOW_VARIANT)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# The flow's own make runs its steps one after another (-j 1): its do- steps name no order among
+# themselves, so a job slot from a parallel make above would start them side by side.
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(WORK)
 
 RTL = $(sort $(wildcard rtl/*.sv))

@@ -10,7 +10,7 @@ ECO_BASE_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_BASE_VARIANT)
 # The thread count goes to the flow's own make only. Given on this make's command line, NUM_CORES
 # would change the hash of every stamp of the base revision and so rebuild it.
 ECO_THREADS ?= 4
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ECO_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(WORK) NUM_CORES=$(ECO_THREADS)
 eco_stage = $(ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) ECO_BASE_VARIANT=$(ECO_BASE_VARIANT)
 
