@@ -37,11 +37,14 @@ antenna_stage_report "after antenna repair"
 # diode, and the repair round on the routed database had to buffer them. Here repair_design runs
 # once more on the global routes with the diodes in place (with this stage's 30% margins), the
 # new cells are legalised and their nets routed globally. The SRAM stubs are kept as they are.
+# The order is the flow's own after global routing: repair on the global routes' parasitics, then
+# legalisation inside an incremental route (repair_design inside one stops with EST-0104).
 foreach net $stub_nets {
   $net setDoNotTouch 1
 }
-global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_repair.rpt
