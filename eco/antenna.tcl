@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_3_eco2.odb 5_1_grt.sdc
 source flow/padding.tcl
+source eco/route.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set eco_dir $::env(OBJECTS_DIR)/eco
@@ -88,7 +89,7 @@ proc patch_diodes {round} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_antenna_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 for {set round 1} {$round <= 3} {incr round} {
   if {[patch_diodes $round] == 0} break
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
   if {![design_is_routed -verbose]} {
     utl::error FLW 973 "ECO antenna round $round: the design has unrouted nets after detailed routing."
   }

@@ -3,6 +3,7 @@ erase_non_stage_variables route
 load_design ../$::env(ECO_BASE_VARIANT)/6_final.odb 5_1_grt.sdc
 source flow/padding.tcl
 source flow/plan.tcl
+source eco/route.tcl
 set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
@@ -380,7 +381,7 @@ set rerouted [patch_unroute $touched]
 global_route -end_incremental
 utl::info FLW 989 "ECO layout: [llength $added] cells added ([dict size $new_flops] flip-flops, $lockups lock-up latches, [llength $repaired] by repair), $removed removed, $rerouted nets to route again."
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_layout_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_layout_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 if {![design_is_routed -verbose]} {
   utl::error FLW 990 "ECO layout: the design has unrouted nets after detailed routing."
 }

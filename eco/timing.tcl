@@ -3,6 +3,7 @@ erase_non_stage_variables route
 load_design 5_3_eco.odb 5_1_grt.sdc
 source flow/padding.tcl
 source eco/repair.tcl
+source eco/route.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set eco_dir $::env(OBJECTS_DIR)/eco
@@ -64,7 +65,7 @@ if {![llength $changed]} {
   set rerouted [patch_unroute $touched]
   global_route -end_incremental
   utl::info FLW 997 "ECO timing: [llength $repaired] cells added and [expr {[llength $changed] - [llength $repaired]}] resized by repair, $rerouted nets to route again."
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_timing_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_timing_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
   if {![design_is_routed -verbose]} {
     utl::error FLW 993 "ECO timing: the design has unrouted nets after detailed routing."
   }

@@ -34,19 +34,19 @@ eco-layout: $(ECO_RESULTS)/6_final.gds $(WORK)/reports/sky130hd/huningue/$(ECO_V
 ECO_BASE_FILES = $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_RESULTS)/scan_chains.txt
 
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_FILES) eco/layout.tcl eco/netlist_patch.py \
-    eco/repair.tcl flow/padding.tcl flow/plan.tcl
+    eco/repair.tcl eco/route.tcl flow/padding.tcl flow/plan.tcl
 	rm -f $@ $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(call eco_stage,eco/layout.tcl,5_3_eco_layout)
 	test -f $@
 
-$(ECO_RESULTS)/5_3_eco2.odb: $(ECO_RESULTS)/5_3_eco.odb eco/timing.tcl eco/repair.tcl flow/extract.tcl
+$(ECO_RESULTS)/5_3_eco2.odb: $(ECO_RESULTS)/5_3_eco.odb eco/timing.tcl eco/repair.tcl eco/route.tcl flow/extract.tcl
 	rm -f $@
 	$(call eco_stage,flow/extract.tcl,5_3_eco_extract) EXTRACT_ODB=5_3_eco.odb
 	$(call eco_stage,eco/timing.tcl,5_3_eco_timing)
 	test -f $@
 
-$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_eco2.odb eco/antenna.tcl flow/net_names.tcl flow/extract.tcl
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_eco2.odb eco/antenna.tcl eco/route.tcl flow/net_names.tcl flow/extract.tcl
 	rm -f $@
 	$(call eco_stage,eco/antenna.tcl,5_3_eco_antenna)
 	test -f $@
