@@ -37,14 +37,16 @@ antenna_stage_report "after antenna repair"
 # diode, and the repair round on the routed database had to buffer them. Here repair_design runs
 # once more on the global routes with the diodes in place (with this stage's 30% margins), the
 # new cells are legalised and their nets routed globally. The SRAM stubs are kept as they are.
-# The order is the flow's own after global routing: repair on the global routes' parasitics, then
-# legalisation inside an incremental route (repair_design inside one stops with EST-0104).
+# The repair reads parasitics estimated from the placement, since on the global routes' estimate
+# it stopped with EST-0104 (inconsistent parasitics state) after repair_antennas, twice (variant
+# v4grt); the 30% margins stand in for the routes' detours. It runs inside an incremental global
+# route, which routes the nets that it and the legaliser change, as the repair round does.
 foreach net $stub_nets {
   $net setDoNotTouch 1
 }
-estimate_parasitics -global_routing
-repair_design_helper
+estimate_parasitics -placement
 global_route -start_incremental
+repair_design_helper
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_repair.rpt
