@@ -33,6 +33,10 @@ eco-layout: $(ECO_RESULTS)/6_final.gds $(WORK)/reports/sky130hd/huningue/$(ECO_V
 
 ECO_BASE_FILES = $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_RESULTS)/scan_chains.txt
 
+# The base revision's SDC and chain list come with its final database.
+$(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_RESULTS)/scan_chains.txt: $(ECO_BASE_RESULTS)/6_final.odb
+	test -f $@
+
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_FILES) eco/layout.tcl eco/netlist_patch.py \
     eco/repair.tcl eco/route.tcl flow/padding.tcl flow/plan.tcl
 	rm -f $@ $(ECO_RESULTS)/6_final.gds
