@@ -27,7 +27,7 @@ checks-eco: eco-layout
 	$(MAKE) eco-rtl
 	$(MAKE) xcheck XCHECK_RTL=$(ECO_RTL_ROOT)/rtl XCHECK_WORK=build/xcheck-eco
 	SCAN_SIM_WORK=build/scan_sim-eco $(MAKE) scan-sim SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb \
-	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt
+	  SCAN_CHAIN_LIST=$(ECO_RESULTS)/scan_chains.txt
 	CLOCK_REPORT_DIR=build/clock_report-eco $(MAKE) clock-report CLOCK_DESIGN=$(ECO_RESULTS)/6_final.odb
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(ECO_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
