@@ -282,9 +282,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 eco_snapshot
 global_route -start_incremental
 eco_sram_input_buffers repair repair
+eco_sram_ties
+# From here the nets that the resizer creates or changes get placement (Steiner-tree) estimates
+# while it works, and the others keep their extracted parasitics. With the SPEF alone the new nets
+# had none (EST-0027, wire-load models): on route-3 the first pass's new nets came out of routing
+# at -4.24 ns of setup slack with 210 slew pins over, and the second pass's at -1.39 ns with 90
+# (variant v4eco); with the estimates the first pass came out at +0.715 ns with 55 slew pins and
+# one capacitance pin over (variant v4eco2). The estimator refuses a repair after a direct edit of
+# the database, such as a removed diode or a moved tie cell (EST-0104), so those two steps come
+# first, and the source cannot be set back.
+est::set_parasitics_src placement
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report "after the first repair_design"
-eco_sram_ties
 eco_sram_output_buffers
 eco_long_net_buffers
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
@@ -333,26 +342,27 @@ proc eco_detailed_route {route_args} {
 if {$rerouted > 0} {
   eco_detailed_route $route_args
 }
-# Rerouted nets can break the antenna rules again, and each repair needs another route. Here only
-# SRAM inputs are buffered; diodes are added by flow/eco_antenna.tcl in a session of its own,
-# because repair_antennas crashed in this one (run route-2, in RepairAntennas::setDiodeLoc) after
-# the diodes removed above.
+# Rerouted nets can break the antenna rules again, and each repair needs another route. Diodes
+# are added by flow/eco_antenna.tcl in a session of its own, because repair_antennas crashed in
+# this one (run route-2, in RepairAntennas::setDiodeLoc) after the diodes removed above. SRAM
+# inputs that break the rule now are reported here and get their diode there too: a buffer would
+# need the estimator, which refuses a repair after legalisation's direct edits (EST-0104). Since
+# placement gives every SRAM input a buffer beside its pin, route-3's round found none.
 proc eco_check_routed {label} {
   if {![design_is_routed -verbose]} {
     utl::error FLW 953 "ECO $label: the design has unrouted nets after detailed routing."
   }
 }
 eco_check_routed repair
-for {set round 1} {$round <= 2} {incr round} {
-  eco_snapshot
-  global_route -start_incremental
-  set buffered [eco_sram_input_buffers round$round antenna]
-  if {$buffered > 0} {
-    eco_legalise "antenna round $round"
+set sram_antenna 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical *sram_macro]] {
+  if {[get_property $pin direction] ne "input"} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  if {[check_antennas -net [$net getName]] > 0} {
+    utl::warn FLW 948 "ECO: [get_full_name $pin] ([$net getName]) breaks the antenna rule after routing; flow/eco_antenna.tcl adds its diode."
+    incr sram_antenna
   }
-  global_route -end_incremental
-  if {$buffered == 0} break
-  eco_detailed_route $route_args
-  eco_check_routed "antenna round $round"
 }
+utl::info FLW 949 "ECO: $sram_antenna SRAM inputs break the antenna rule after routing."
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
