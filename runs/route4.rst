@@ -27,3 +27,126 @@ No overflow (22.71% of met1 to met4, 4,819 mm of wire). The flow's report, on gl
     [INFO FLW-0944] Global route after the last antenna round: slew 77 and capacitance 7 pins over their limits, setup WNS 1.125 ns at slow, 6032 diodes.
 
 The diodes raise the slew pins from 0 to 202 on the global routes, which confirms the cause read on route-3. The repair on placement parasitics sees only 59 of them at its 30% margin, so 77 are left for the repair round: placement estimates miss the detours of the global routes.
+
+Detailed routing
+----------------
+
+63.5 minutes, no router violation. At the start of the repair round, on the SPEF that flow/extract.tcl wrote (route-3 in brackets):
+
+::
+
+    [INFO FLW-0951] ECO before repair: setup WNS 0.715 ns, TNS 0.000 ns at slow; hold WNS 0.502 ns at slow, 0.097 ns at fast;
+      slew 221 and capacitance 2 pins over their limits.                         (route-3: +0.346 ns, 305 and 2)
+
+The repair after the diodes at global routing took the slew pins from 305 to 221: the placement estimate saw fewer of them than the routes hold.
+
+The repair round
+----------------
+
+Two passes of flow/eco.tcl, each on a database extracted in a session of its own, then flow/eco_antenna.tcl. Both passes routed at the first attempt (no DRT-1231 on this database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at ss (ns)
+     - hold WNS ss / ff (ns)
+     - slew pins over at ss
+     - capacitance pins over at ss
+     - cells added / resized
+     - nets routed again
+   * - routed, before the round
+     - +0.715
+     - +0.502 / +0.097
+     - 221
+     - 2
+     -
+     -
+   * - pass 1, after repair, before legalisation
+     - +0.796
+     - +0.502 / +0.097
+     - 0
+     - 0
+     - 35 / 61
+     - 171
+   * - pass 1 routed, extracted again
+     - +0.727
+     - +0.502 / +0.096
+     - 49
+     - 0
+     -
+     -
+   * - pass 2, after repair, before legalisation
+     - +0.727
+     - +0.502 / +0.096
+     - 0
+     - 0
+     - 6 / 5
+     - 16
+   * - after the antenna round (6 diodes on 5 nets), extracted
+     - +0.728
+     - +0.502 / +0.096
+     - 0
+     - 0
+     -
+     -
+
+Pass 1 buffered one SRAM input that carried 8 diodes (``weight_store/g_sram[1]`` ``din0[5]``, 8 diodes removed), one SRAM read-data pin over its capacitance limit, and two long nets with a buffer halfway. The round took 39 minutes.
+
+Wall time by stage
+------------------
+
+From the flow's logs (``Elapsed``) and the files' times, 8 threads, with other runs beside it on the machine (the trial runs below, and CI for 29 minutes during detailed routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 2
+   * - floorplan, macros, taps, grid
+     - 1
+   * - global placement (with the control region, scan stitch and SRAM pin cells)
+     - 23
+   * - resizing and detailed placement
+     - 7
+   * - clock tree
+     - 4
+   * - global routing with the antenna and slew repair
+     - 20
+   * - detailed routing
+     - 63.5
+   * - repair round
+     - 39
+   * - filler, final report, GDS
+     - 7
+   * - whole flow, 20:57 to 23:44
+     - 166
+
+The make was started at commit 598aa4e in a clean clone with an empty build folder and stopped once, between detailed routing and the repair round, to take commit 807190b (the repair round with estimates): the commits between change flow/eco.tcl and files that no stage reads, so the restarted make kept every stage up to detailed routing by its stamp and ran the round and everything after it. Before the sign-off began, the checkout took commit 74e5cf4, which changes only signoff/pending and a document.
+
+Trial runs that led here
+------------------------
+
+- **v4grt** (global routing only, 3 threads, on grt3b's clock-tree database): the slew repair after the diodes stopped twice with EST-0104 on the global routes' estimate; on placement parasitics it ran: slew pins 158 after the diodes, 38 after the repair, 23 after the last antenna round (global-route estimate).
+- **v4eco** (the round of commit 0d1695a on route-3's routed database, 4 threads): the router retry worked (one DRT-1231 on the known pin, then routed), but the round ended at -1.391 ns setup, 90 slew and 24 capacitance pins over, worse than it started: its new nets had no parasitics.
+- **v4eco2** (the round with estimates on the same database): the first pass came out of routing at +0.715 ns with 55 slew and 1 capacitance pin over (v4eco: -4.239 ns, 210 and 30).
+
+The project's own checks on the same database
+---------------------------------------------
+
+Run by the same make (checks-base), on route-4's final database:
+
+::
+
+    make formal         advance_q, row_ready: PASS; advance_q_negative, row_ready_negative: FAIL (as required)
+    make xcheck         XCHECK PASS: 338 cycles, 159 beats in, 42 beats out, no unknown output after reset
+    make scan-sim       SCAN SHIFT PASS: 8 chains of 852 to 853 registers (885 bits shifted through each)
+    make clock-report   CLOCK REPORT PASS (global-route estimates, no SPEF given):
+        corner   mode   sinks  min_ns mean_ns  max_ns skew_ns  slew_ns  limit
+        slow     func    7449   1.561   2.425   2.692   0.473    0.215   0.25
+        typical  func    7449   0.918   1.414   1.594   0.329    0.133   0.25
+        fast     func    7449   0.651   1.003   1.135   0.253    0.103   0.25
+        (shift mode the same)
+    make check-floorplan   71 passed, 0 failed (utilization 45.91% at floorplan, 8 chains of 852 to 853)
