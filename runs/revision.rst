@@ -32,4 +32,28 @@ The full sign-off then ran on it (``signoff run signoff/huningue_eco.toml -D bas
 - frozen figures: 138 cells added, 2 moved, 4 resized and 45 removed, so cells added plus moved are 140 against the limit of 200 (the stage's own count was 146 added). 414 nets rerouted.
 - slack: setup +0.414 ns at ss, hold +0.090 ns at ff (func; shift +4.827 and +0.090 ns), no negative slack at any corner.
 
-The ECO stage, the revised revision's layout and its sign-off are open.
+ECO trial on route-3 (eco-trial-2)
+----------------------------------
+
+The netlist patch reused existing nets whose random-simulation signatures matched the revised netlist's, and three of those matches were wrong: they agree on all 8,192 patterns but differ when a header is taken in one state. eco/netlist_patch.py now proves each reuse with z3 over the two combinational cones (registers, macro outputs and ports as shared free inputs) and takes the cheapest candidate that is proved; it also proves every endpoint whose signatures agree. On the revised netlist against route-3's final database (36 s)::
+
+    ECO patch: 9506 endpoints compared, 18 differ by signature, 0 more differ by proof (none), 9488 proved unchanged.
+    ECO patch: 18 endpoints change, 17 rewired pins, 3 new registers, 127 new cells, 66 nets reused, 60 cells removed.
+    ECO patch: 3 reuse candidates rejected by proof (3 refuted, 0 undecided).
+    ECO patch: weight_store/g_sram[0].sram/addr0[6] not taken from weight_store/_121_ (differ).
+    ECO patch: weight_store/g_sram[0].sram/addr0[8] not taken from weight_store/_192_ (differ).
+
+The ECO stage (``make eco-layout ECO_BASE_VARIANT=pre3 ECO_THREADS=3``, commit d00a10b, 139 minutes beside other runs) then ran on route-3's final database without its repair round (variant pre3). Its router stopped once with DRT-1231 on the same register pin as the base revision's round, and routed after the retry of eco/route.tcl::
+
+    [INFO FLW-0989] ECO layout: 137 cells added (3 flip-flops, 2 lock-up latches, 5 by repair), 60 removed, 214 nets to route again.
+    [INFO FLW-0975] ECO after routing: setup WNS 0.347 ns at slow, 3.310 ns at fast; hold WNS 0.417 ns at slow, 0.093 ns at fast;
+      slew 305 and capacitance 2 pins over their limits.
+
+Sign-off of the revised level on it, ``signoff run signoff/huningue_eco.toml -D base=pre3 -j 5`` (55 minutes), with the open-item rows of the first trial still in the list: every check passes except electrical, which is route-3's own (305 slew and 2 capacitance pins at ss before its repair round), and record (no recorded run). Equivalence, RTL match, gate simulation (24 of 24 runs on the final netlist), power, IR, DRC and LVS all pass and failed only on their stale open-item rows, which are now removed. Frozen figures: 137 cells added, 0 moved, 0 resized, 60 removed, 366 nets rerouted (goal: added plus moved at most 200). Worst slack per mode and corner, setup / hold (ns), TNS 0::
+
+    func   ss_100C_1v60  +0.347 / +0.408    tt_025C_1v80  +2.788 / +0.174    ff_n40C_1v95  +3.307 / +0.090
+    shift  ss_100C_1v60  +4.697 / +0.408    tt_025C_1v80  +7.159 / +0.174    ff_n40C_1v95  +8.195 / +0.090
+
+Die area 5,571,416 um2, cell area 552,989 um2, power 190.8 mW at tt, IR drop 0.06%, 48.0 MACs per cycle, layer switch 84 cycles. ``make header-paths`` on route-3's final database and this ECO gives the header take's cost (see the design review).
+
+The ECO on route-4's repaired database, its sign-off, the revised revision's hand-off views and the release are open.

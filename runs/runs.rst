@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b) and revision.rst (eco-trial).
+Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2) and revision.rst (eco-trial, eco-trial-2).
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,54 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - not run (GDS rewritten during the sign-off)
      -
      - sign-off's frozen figures: 138 cells added, 2 moved, 4 resized, 45 removed; equivalence and gate simulation of the final netlist fail; record revision.rst
+   * - v4grt
+     - 2980c98 (global routing only, 3 threads, on grt3b's clock tree)
+     - global routing
+     - worst slack +1.29 (flow's report)
+     -
+     -
+     - 0
+     -
+     -
+     - slew repair after the diodes: 158 slew pins after the diodes, 38 after the repair, 23 at the end (global-route estimate); two earlier tries stopped with EST-0104; record route4.rst
+   * - v4eco
+     - 0d1695a (repair round on route-3's routed database, 4 threads)
+     - repair round
+     - -1.391 (round's extraction)
+     - -7.614
+     - +0.093
+     -
+     -
+     -
+     - the router retry on DRT-1231 worked; the round's new nets had no parasitics and it ended with 90 slew and 24 capacitance pins over; record route4.rst
+   * - v4eco2
+     - 807190b (the same with estimates for new nets)
+     - repair round, first pass
+     - +0.715 (after the first pass)
+     - 0
+     - +0.093
+     -
+     -
+     -
+     - first pass out of routing with 55 slew and 1 capacitance pin over (v4eco: 210 and 30); record route4.rst
+   * - eco-trial-2
+     - d00a10b (ECO stage on route-3's final database, variant pre3, 3 threads)
+     - GDS and full sign-off of the revised revision
+     - +0.347
+     - 0
+     - +0.090
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 552,989 (sign-off's cell area)
+     - 137 cells added, 0 moved, 0 resized, 60 removed; every check passes but electrical (route-3's own) and record; record revision.rst
+   * - route-4
+     - 598aa4e, restarted at 807190b before the repair round (clean checkout, make signoff)
+     - GDS, own checks, sign-off
+     - +0.728 (round's extraction)
+     - 0
+     - +0.096
+     - 0
+     - 0 (router)
+     - see record
+     - the repair round ended at 0 slew and 0 capacitance pins over; sign-off in route4.rst
+

@@ -1,16 +1,17 @@
 name,figure,value
 huningue,bench_cycles,1369
+huningue,bench_layer_switch_cycles,341
 huningue,bench_macs_per_cycle,48
-huningue,cell_area_um2,564723
+huningue,cell_area_um2,554190
 huningue,core_area_um2,5.47344e+06
 huningue,die_area_um2,5.57142e+06
-huningue,excepted_endpoints,1330
+huningue,excepted_endpoints,1354
 huningue,exceptions,4
-huningue,hold_slack_ns,0.090183
+huningue,hold_slack_ns,0.096408
 huningue,max_delays_ns,10
 huningue,period_ns,13.333
-huningue,power_mw,194.681
-huningue,setup_slack_ns,0.415082
+huningue,power_mw,191.028
+huningue,setup_slack_ns,0.728134
 huningue,synth_cells,63380
-huningue,timed_endpoints,33511
-huningue,wire_length_um,3.85436e+06
+huningue,timed_endpoints,33529
+huningue,wire_length_um,3.78028e+06
