@@ -1,9 +1,9 @@
 Huningue-SSA chip integration
 =============================
 
-Huningue-SSA goes into the chip as one hard block with nine SRAM macros inside. It takes its refill stream from the feature-map buffer, across the die, on its west edge and sends its results out of its east edge. The base revision is the one that goes into the chip floorplan now. Its views come from the final database of run route-2 and are described in the hand-off note (Huningue-SSA hand-off views). The revised revision has the same outline, pins and power pins, so it can replace the base revision without a change to the chip floorplan. Both revisions ship, because the revised revision's packet order still awaits the DMA owner's approval.
+Huningue-SSA goes into the chip as one hard block with nine SRAM macros inside. It takes its refill stream from the feature-map buffer, across the die, on its west edge and sends its results out of its east edge. The base revision is the one that goes into the chip floorplan now. Its views come from the final database of run route-4, the run that signed it off, and are described in the hand-off note (Huningue-SSA hand-off views). The revised revision has the same outline, pins and power pins, so it can replace the base revision without a change to the chip floorplan. Both revisions ship, because the revised revision's packet order still awaits the DMA owner's approval.
 
-The block is not signed off. Run route-2 leaves two sign-off checks open inside the block: electrical (71 slew and 3 capacitance pins over at ss, and two scan inputs without a port buffer) and one antenna net. Neither changes the outline, the pins or the port budgets below.
+The base revision is signed off (SIGNOFF PASS on run route-4, recorded). The revised revision's sign-off on the same database is not yet complete; its outline, pins, power pins and port budgets are those below, which its ECO keeps frozen.
 
 Outline
 -------
@@ -98,7 +98,7 @@ Signals inside the block use met1 to met4 only, and met5 carries power only. The
 Clock
 -----
 
-``clk`` drives the root inverter of the block's own tree, which sits at the pin. The tree is built and balanced inside the block, and the chip's tree treats ``clk`` as a single sink with the insertion delay below. The same tree serves both modes (``func`` at 75 MHz and ``shift`` at 25 MHz). Insertion from the ``clk`` pin to the register and SRAM clock pins (7,446 sinks), measured on the final database of run route-2 with the hand-off SPEF of each corner (run record "Designed tree in the flow, and the repair round on the routed database", section "Clock tree after routing"):
+``clk`` drives the root inverter of the block's own tree, which sits at the pin. The tree is built and balanced inside the block, and the chip's tree treats ``clk`` as a single sink with the insertion delay below. The same tree serves both modes (``func`` at 75 MHz and ``shift`` at 25 MHz). Insertion from the ``clk`` pin to the register and SRAM clock pins (7,449 sinks), measured by ``make clock-report`` on the final database of run route-4 with the hand-off SPEF of each corner (run record "Slew repair after the diodes, a router retry and a repair round with estimates (route-4)"):
 
 .. list-table::
    :header-rows: 1
@@ -110,25 +110,25 @@ Clock
      - skew (ns)
      - clock-path slew (ns)
    * - ss_100C_1v60
-     - 1.596
-     - 2.400
+     - 1.512
+     - 2.387
      - 2.627
-     - 0.425
-     - 0.221
+     - 0.479
+     - 0.225
    * - tt_025C_1v80
-     - 0.930
-     - 1.372
-     - 1.491
-     - 0.251
-     - 0.139
+     - 0.874
+     - 1.361
+     - 1.502
+     - 0.298
+     - 0.138
    * - ff_n40C_1v95
-     - 0.651
-     - 0.945
+     - 0.609
+     - 0.937
      - 1.030
-     - 0.178
-     - 0.098
+     - 0.206
+     - 0.099
 
-The largest insertion is 2.63 ns at ss, within the 3.0 ns that the neighbours' port budgets assume. The port budgets below count from the mean arrival at the block's registers, not from the ``clk`` pin. The chip's tree must therefore deliver ``clk`` to the pin earlier than to the neighbours' registers by about the mean insertion (2.40 ns at ss), or the difference comes out of the neighbours' budgets. The Liberty models also carry an insertion range for the top's timer (``min_clock_tree_path`` and ``max_clock_tree_path``), but the budgets rest on the table above. ``clk`` presents 42.6 fF in the ss model.
+The largest insertion is 2.63 ns at ss, within the 3.0 ns that the neighbours' port budgets assume. The port budgets below count from the mean arrival at the block's registers, not from the ``clk`` pin. The chip's tree must therefore deliver ``clk`` to the pin earlier than to the neighbours' registers by about the mean insertion (2.39 ns at ss), or the difference comes out of the neighbours' budgets. The Liberty models also carry an insertion range for the top's timer (``min_clock_tree_path`` and ``max_clock_tree_path``), but the budgets rest on the table above. ``clk`` presents 42.6 fF in the ss model.
 
 Port budgets
 ------------

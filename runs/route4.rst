@@ -150,3 +150,59 @@ Run by the same make (checks-base), on route-4's final database:
         fast     func    7449   0.651   1.003   1.135   0.253    0.103   0.25
         (shift mode the same)
     make check-floorplan   71 passed, 0 failed (utilization 45.91% at floorplan, 8 chains of 852 to 853)
+
+Sign-off
+--------
+
+``signoff run signoff/huningue.toml -j 8 --record`` on route-4's final database, in the clean checkout at commit 74e5cf4, 47 minutes: **SIGNOFF PASS**, 28 checks pass; lock (no lock folder beside the clean checkout), frozen, rebuilt, levels and faults not applicable; record written (16 figures to runs/signoff.csv). The make's own sign-off step had stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, because it passed --record and --release together; make signoff now records only, and make release runs --release on its own. Worst slack per mode and corner, setup / hold (ns), TNS 0::
+
+    func   ss_100C_1v60  +0.728 / +0.466    tt_025C_1v80  +2.732 / +0.218    ff_n40C_1v95  +3.255 / +0.096
+    shift  ss_100C_1v60  +4.705 / +0.466    tt_025C_1v80  +7.162 / +0.218    ff_n40C_1v95  +8.196 / +0.096
+
+Electrical 19 of 19 items (no slew or capacitance pin over at any corner), antenna clean, DRC 0 markers (density not judged), LVS clean, IR drop 0.06% (1.06 mV), power 191.0 mW at tt, cell area 554,190 um2, die 5,571,416 um2, 75,240 placed cells, mean clock arrival 2.31 ns at ss, skew 0.53 ns, clock-pin slew 138 ps at tt, port skew 0.25 ns.
+
+.. list-table:: Before and after, by class (sign-off at ss unless stated)
+   :header-rows: 1
+
+   * - class
+     - route-2
+     - route-3 (no round)
+     - route-4
+   * - slew pins over (tt)
+     - 71 after its round
+     - 305 (13)
+     - 0 (0)
+   * - capacitance pins over
+     - 3 after its round
+     - 2
+     - 0
+   * - antenna nets
+     - 1
+     - 0
+     - 0
+   * - SRAM inputs over 1.0 ns
+     - 15 before its round
+     - 0
+     - 0
+   * - diodes after global routing
+     - 3,564
+     - 2,249 (flow's round only)
+     - 6,032 (flow's and margin rounds)
+   * - setup WNS ss / hold WNS ff (ns)
+     - +0.376 / +0.048 before its round
+     - +0.346 / +0.089
+     - +0.728 / +0.096
+
+Clock insertion with the hand-off SPEF of each corner (``make clock-report`` with CLOCK_SPEF_*; 7,449 sinks): max 2.627 / 1.502 / 1.030 ns at ss / tt / ff, mean 2.387 / 1.361 / 0.937, skew 0.479 / 0.298 / 0.206, clock-path slew 0.225 / 0.138 / 0.099 ns.
+
+Hand-off views of the base revision (``make handoff HANDOFF_REVISION=base HANDOFF_THREADS=2``, 7 minutes)::
+
+    142303K  huningue.gds
+        32K  huningue.lef
+        4K  huningue.sdc
+    18317K  huningue.v
+    63378K  huningue_power.v
+       120K  huningue_ss_100C_1v60.lib, huningue_tt_025C_1v80.lib, huningue_ff_n40C_1v95.lib
+    86527K  huningue_ss_100C_1v60.spef (85665K tt, 84847K ff)
+        65K  huningue_func.sdc, huningue_shift.sdc
+        11K  huningue_pins.txt (155 ports)
