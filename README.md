@@ -27,9 +27,9 @@ Figures come from the sign-off of run route-4 (`make signoff` at the commits abo
 | hold, func and shift, every corner | no negative slack | worst +0.096 ns (ff_n40C_1v95); ss +0.466, tt +0.218 | met | route-4 sign-off |
 | slew, capacitance, port buffers | Liberty and SDC limits; a buffer at each switching port | none over at any corner (route-3: 305 slew and 2 capacitance pins at ss); every port buffered | met | route-4 sign-off |
 | antennas | none | none | met | route-4 sign-off |
-| clock insertion | at most 3.0 ns at every corner | 2.69 ns at ss (mean 2.43), 1.59 at tt, 1.14 at ff; skew 0.47 ns at ss (global-route estimates) | met | route-4, `make clock-report` |
+| clock insertion | at most 3.0 ns at every corner | 2.63 ns at ss (mean 2.39), 1.50 at tt, 1.03 at ff; skew 0.48 ns at ss (hand-off SPEF of each corner; 2.69 ns at ss on global-route estimates in the make's own run) | met | route-4, `make clock-report` |
 | clock-pin slew, port-register skew | 150 ps at tt, 0.5 ns | 138 ps, 0.25 ns | met | route-4 sign-off |
-| clock-path slew (SDC) | 0.25 ns | 0.215 ns at ss, 0.133 at tt | met | route-4, `make clock-report` |
+| clock-path slew (SDC) | 0.25 ns | 0.225 ns at ss, 0.138 at tt (SPEF) | met | route-4, `make clock-report` |
 | static IR drop | at most 3% per rail, 8 mW per SRAM | 0.06% on VDD (1.06 mV), fed over the met5 pins | met | route-4 sign-off |
 | power, func workload at 75 MHz, tt | figure only | 191.0 mW (SRAMs 102.0 mW, clock 19.9 mW) | | route-4 sign-off |
 | routing, grid, placement, macros | clean | pass | met | route-4 sign-off |
@@ -66,7 +66,7 @@ Open, each in signoff/pending with its figure:
 - Revised revision: the ECO on route-4's signed-off database and that level's recorded sign-off (with `make signoff`), its own checks (scan shift, four-state reset, clock report, floorplan check on the ECO layout), its hand-off views, and the header-path reading repeated on that ECO. The last sign-off of the level (eco-trial-2, on route-3's unrepaired database) is open only on electrical, which that database brought with it, and on record.
 - Release 1.0 (`make release`, both levels with `--release` against the recorded figures) has not been run.
 
-Known weaknesses: no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the clock report reads global-route estimates, not the extracted SPEF; the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database.
+Known weaknesses: no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the clock report in make signoff reads global-route estimates unless it is given the SPEF of each corner (CLOCK_SPEF_slow and the others); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database.
 
 Using it
 --------
