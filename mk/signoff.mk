@@ -14,7 +14,7 @@ signoff: signoff-base signoff-eco checks-base checks-eco
 signoff-base: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	signoff run signoff/huningue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-eco: eco-layout
+signoff-eco: eco-layout eco-tests
 	signoff run signoff/huningue_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 checks-base: $(RESULTS)/6_final.odb
