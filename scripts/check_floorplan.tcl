@@ -216,7 +216,9 @@ foreach inst [$block getInsts] {
       lappend in_halo [plain [$inst getName]]
     }
   }
-  if {[regexp {__(buf|inv|clkbuf|clkinv|tapvpwrvgnd|dlygate|clkdlybuf|conb)} [$master getName]]} continue
+  # Buffers, ties and physical-only cells (taps, and on a final database filler, decap and
+  # antenna diodes) may stand in a channel.
+  if {[regexp {__(buf|inv|clkbuf|clkinv|tapvpwrvgnd|dlygate|clkdlybuf|conb|fill|decap|diode)} [$master getName]]} continue
   foreach channel $channel_boxes {
     lassign $channel x0 y0 x1 y1
     if {$cx1 > $x0 && $cx0 < $x1 && $cy1 > $y0 && $cy0 < $y1} {
@@ -315,6 +317,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^(refill_port|advance_ctrl|act_store|weight_store)/} $name]} continue
   if {[regexp {^weight_store/g_(skew|column)} $name]} continue
   if {[regexp {/(wire|place|rebuffer|load_slew|split|max_length|hold|clone)[0-9]+$} $name]} continue
+  # The repair round's own buffers (flow/eco.tcl) are repair buffers too.
+  if {[regexp {/eco_(sram_repair|sram_out|long)_[0-9]+$} $name]} continue
   if {[regexp {/sram_(input|output)_[0-9]+$} $name]} continue
   incr members
   set box [$inst getBBox]
@@ -390,7 +394,9 @@ result [expr {[llength $high] == 0}] routing/pins "[llength $high] signal pins o
 # register is the nearest SCD pin behind up to six of them.
 proc scan_passes {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[string match scan_lockup_* [$inst getName]] || [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]}]
+  # Lock-up latches come from the stitch (scan_lockup_*) or, in the revised revision, from the ECO
+  # where its new registers join a chain (patch_lockup_*).
+  return [expr {[regexp {^(scan|patch)_lockup_} [$inst getName]] || [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]}]
 }
 
 proc scan_follow {inst} {
