@@ -56,4 +56,21 @@ Sign-off of the revised level on it, ``signoff run signoff/huningue_eco.toml -D 
 
 Die area 5,571,416 um2, cell area 552,989 um2, power 190.8 mW at tt, IR drop 0.06%, 48.0 MACs per cycle, layer switch 84 cycles. ``make header-paths`` on route-3's final database and this ECO gives the header take's cost (see the design review).
 
-The ECO on route-4's repaired database, its sign-off, the revised revision's hand-off views and the release are open.
+ECO on route-4 (eco-4)
+----------------------
+
+The ECO stage ran inside route-4's clean make, on the signed-off base database (4 threads, 75 minutes, from 23:44 to 00:59 beside the base revision's sign-off)::
+
+    ECO patch: 18 endpoints change, 17 rewired pins, 3 new registers, 127 new cells, 66 nets reused, 60 cells removed.
+    ECO patch: 3 reuse candidates rejected by proof (3 refuted, 0 undecided).
+    [INFO FLW-0989] ECO layout: 135 cells added (3 flip-flops, 2 lock-up latches, 3 by repair), 60 removed, 213 nets to route again.
+    [INFO FLW-0992] ECO timing after routing: setup WNS 0.729 ns at slow, 3.262 ns at fast; hold WNS 0.502 ns at slow, 0.096 ns at fast;
+      slew 6 and capacitance 0 pins over their limits.
+    [INFO FLW-0997] ECO timing: 0 cells added and 4 resized by repair, 13 nets to route again.
+    [INFO FLW-0975] ECO after routing: setup WNS 0.729 ns at slow, 3.262 ns at fast; hold WNS 0.502 ns at slow, 0.096 ns at fast;
+      slew 1 and capacitance 0 pins over their limits.
+    [INFO FLW-0995] ECO cells: 138 added, 60 removed, 0 resized, 0 moved.
+
+This time the router needed no retry. The project's own checks on the ECO layout, run by the same make: ``XCHECK PASS`` (revised RTL), ``SCAN SHIFT PASS: 8 chains of 852 to 853 registers``, ``CLOCK REPORT PASS`` (7,454 sinks, insertion 2.692 / 1.594 / 1.135 ns at ss / tt / ff on global-route estimates, clock-path slew 0.240 ns at ss against 0.25), and the floorplan check, which failed 3 of 71 items at first (filler and diodes counted as logic in the SRAM channels, the repair round's buffers counted as control-region members, and the ECO's lock-up latches not passed through when chains are traced); with scripts/check_floorplan.tcl of commit 60e7c4e it passes 71 of 71 there, and still on route-4's final database and global placement.
+
+``make header-paths`` on route-4 and this ECO: see the design review. The make's own sign-off step of this level stopped at once (``--record`` with ``--release``, refused by the command) and found no revised bench (signoff-eco now depends on eco-tests); the level's sign-off was started by hand, ``signoff run signoff/huningue_eco.toml -j 8 --record`` at commit 257316e.
