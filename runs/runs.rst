@@ -239,11 +239,20 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
    * - route-4
      - 598aa4e, restarted at 807190b before the repair round (clean checkout, make signoff)
      - GDS, own checks, sign-off
-     - +0.728 (round's extraction)
+     - +0.728
      - 0
      - +0.096
      - 0
      - 0 (router)
      - see record
-     - the repair round ended at 0 slew and 0 capacitance pins over; sign-off in route4.rst
-
+     - SIGNOFF PASS (recorded); the repair round ended at 0 slew and 0 capacitance pins over; record route4.rst
+   * - eco-4
+     - ECO stage of route-4's make (807190b), sign-off at 257316e
+     - GDS, own checks, sign-off of the revised revision
+     - +0.729 (ECO stage's extraction)
+     - 0
+     - +0.096
+     - 0
+     - 0 (router)
+     -
+     - 138 cells added, 60 removed, 0 moved; 1 slew pin over at ss (1.02 ns); record revision.rst

@@ -9,7 +9,7 @@ Final database of run route-4, the base revision's sign-off run (`make picture P
 
 The block ships in two revisions. The base revision is the frozen RTL through the whole flow. The revised revision adds the weight banks that let the next layer's weights load while the array runs, as an RTL patch (eco/rtl.patch) and a scripted ECO on the base revision's final database (make eco-layout).
 
-The base revision is **signed off**: `signoff run signoff/huningue.toml --record` gives SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels and faults not applicable, record written) on run route-4, a `make signoff` in a clean checkout with an empty build folder (commit 598aa4e, restarted at 807190b before the repair round; see runs/route4.rst), and the project's own checks pass on the same database. The revised revision is not signed off yet: its ECO on route-3's unrepaired database (eco-trial-2) passes every check but electrical, which is that database's own, and record; its ECO on route-4's database and that level's recorded sign-off were still running when these figures were written. No release run has been made.
+The base revision is **signed off**: `signoff run signoff/huningue.toml --record` gives SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels and faults not applicable, record written) on run route-4, a `make signoff` in a clean checkout with an empty build folder (commit 598aa4e, restarted at 807190b before the repair round; see runs/route4.rst), and the project's own checks pass on the same database. The revised revision is not signed off: its ECO on route-4's signed-off database (eco-4) has one slew pin over the limit at ss (1.02 ns against 1.0 ns), which that level's sign-off lists as open; see the table below. No release run has been made.
 
 Targets and results, base revision
 ----------------------------------
@@ -42,18 +42,20 @@ Figures come from the sign-off of run route-4 (`make signoff` at the commits abo
 Targets and results, revised revision
 -------------------------------------
 
+Figures from the revised level's sign-off on eco-4, the ECO of route-4's signed-off database (ECO stage inside route-4's make; sign-off `signoff run signoff/huningue_eco.toml -j 8 --record` at commit 257316e), unless the last column names another run. Record: runs/revision.rst.
+
 | target | limit | measured | state | run |
 |---|---|---|---|---|
-| bench on the revised RTL and on the ECO's final netlist, every base case and nine revised cases | all runs pass | 15 of 15 on RTL, gatesim 24 of 24 | met on trial | eco-trial-2 sign-off |
-| throughput | 48.0 MACs/cycle | 48.0 | met | eco-trial-2 sign-off |
-| layer switch, same two-layer stream | figure only | 84 cycles (base revision 341) | | eco-trial-2 and route-4 sign-offs |
-| coverage, mutants | as the base revision | 100% lines, 98.9% branches; 96.7% and 95% | met | eco-trial-2 sign-off |
-| equivalence, RTL match, gate simulation of the ECO's final netlist | proved, all runs pass | pass | met on trial | eco-trial-2 sign-off |
-| ECO size | at most 200 cells added or moved | 137 added, 0 moved, 0 resized, 60 removed | met on trial | eco-trial-2 sign-off |
-| setup and hold, every mode and corner | no negative slack | setup +0.347 ns (ss), hold +0.090 ns (ff), TNS 0 | met on trial | eco-trial-2 sign-off |
-| slew and capacitance | as the base revision | 305 slew and 2 capacitance pins over at ss, those of route-3's unrepaired database | open on trial | eco-trial-2 sign-off |
-| DRC, LVS, IR, power, frozen figures | as the base revision | pass | met on trial | eco-trial-2 sign-off |
-| header take into csb0 and row ready | no gate level that matters | csb0 paths keep their cells but one, lose 0.22 to 0.28 ns (worst +3.263 ns); row ready unchanged | | `make header-paths`, eco-trial-2 |
+| bench on the revised RTL and on the ECO's final netlist, every base case and nine revised cases | all runs pass | 15 of 15 on RTL, gatesim 24 of 24 | met | eco-4 sign-off |
+| throughput | 48.0 MACs/cycle | 48.0 | met | eco-4 sign-off |
+| layer switch, same two-layer stream | figure only | 84 cycles (base revision 341) | | eco-4 and route-4 sign-offs |
+| coverage, mutants | as the base revision | 100% lines, 98.9% branches; 96.7% and 95% | met | eco-4 sign-off |
+| equivalence and RTL match of the ECO's final netlist | proved | pass | met | eco-4 sign-off |
+| ECO size | at most 200 cells added or moved | 138 added, 0 moved, 0 resized, 60 removed (ECO stage's count) | met | eco-4 |
+| setup and hold, every mode and corner | no negative slack | pass at every corner (see runs/revision.rst) | met | eco-4 sign-off |
+| slew and capacitance | as the base revision | 1 slew pin over at ss: wire11181/A 1.02 ns against 1.0 ns (func and shift); no capacitance pin | open | eco-4 sign-off |
+| scan, reset, clock, floorplan on the ECO layout | as the base revision | scan shift 8 chains of 852 to 853; four-state reset passes; insertion 2.69 ns at ss (global-route estimates); floorplan check 71 of 71 | met | eco-4, own checks |
+| header take into csb0 and row ready | no gate level that matters | csb0 paths keep their cells, lose 0.26 to 0.27 ns (worst +3.042 ns); row ready unchanged | | `make header-paths`, route-4 and eco-4 |
 
 The plan estimated 37,000 cells. The first synthesis gives 63,400 cells (0.42 mm2) because ABC's area script with no adder map builds carry trees for every adder, which the PE's 24-bit accumulate needs to fit the period; see runs/ for the measurement. The planned size in the specification is corrected to this count. The locked limits state 74,000 cells as the planned size, which is twice the requirement's estimate; the size check passes against it.
 
@@ -63,8 +65,9 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 
 Open, each in signoff/pending with its figure:
 
-- Revised revision: the ECO on route-4's signed-off database and that level's recorded sign-off (with `make signoff`), its own checks (scan shift, four-state reset, clock report, floorplan check on the ECO layout), its hand-off views, and the header-path reading repeated on that ECO. The last sign-off of the level (eco-trial-2, on route-3's unrepaired database) is open only on electrical, which that database brought with it, and on record.
-- Release 1.0 (`make release`, both levels with `--release` against the recorded figures) has not been run.
+- Revised revision, electrical: one slew pin over at ss on the ECO of route-4 (wire11181/A, 1.02 ns against 1.0 ns, in func and shift). The ECO's timing step repaired six such pins and routed again, and this one came out of that routing over the limit; a second repair pass on parasitics extracted after that routing, as the base revision's repair round makes, is the expected cure.
+- The revised revision's hand-off views (`make handoff HANDOFF_REVISION=eco`) were not written, and the release (`make release`) was not run, since the revised level does not pass yet.
+- Both levels' sign-offs came from a clean checkout, but not from one uninterrupted `make signoff`: the make was restarted once before the repair round at a newer commit, and both sign-off commands were run by hand after the make's own step had been refused (runs/route4.rst).
 
 Known weaknesses: no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the clock report in make signoff reads global-route estimates unless it is given the SPEF of each corner (CLOCK_SPEF_slow and the others); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database.
 
