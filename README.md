@@ -80,7 +80,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run at commit 0d752ed took 29 minutes on the build machine with other runs beside it.
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 0d752ed passed in 29 minutes on the build machine with other runs beside it. A second one at commit 234fd01 passed every part but the revised level's function checks, which a kill aimed at another sign-off run stopped; run alone afterwards in the same checkout (`make eco-function`), they passed in 3 minutes. CI takes about 29 minutes, not the 20 that were aimed at: global placement alone takes about 21.
 
 `make signoff` builds the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
