@@ -74,3 +74,11 @@ The ECO stage ran inside route-4's clean make, on the signed-off base database (
 This time the router needed no retry. The project's own checks on the ECO layout, run by the same make: ``XCHECK PASS`` (revised RTL), ``SCAN SHIFT PASS: 8 chains of 852 to 853 registers``, ``CLOCK REPORT PASS`` (7,454 sinks, insertion 2.692 / 1.594 / 1.135 ns at ss / tt / ff on global-route estimates, clock-path slew 0.240 ns at ss against 0.25), and the floorplan check, which failed 3 of 71 items at first (filler and diodes counted as logic in the SRAM channels, the repair round's buffers counted as control-region members, and the ECO's lock-up latches not passed through when chains are traced); with scripts/check_floorplan.tcl of commit 60e7c4e it passes 71 of 71 there, and still on route-4's final database and global placement.
 
 ``make header-paths`` on route-4 and this ECO: see the design review. The make's own sign-off step of this level stopped at once (``--record`` with ``--release``, refused by the command) and found no revised bench (signoff-eco now depends on eco-tests); the level's sign-off was started by hand, ``signoff run signoff/huningue_eco.toml -j 8 --record`` at commit 257316e.
+
+Sign-off of eco-4 as far as it had run when this record was written (40 minutes of about 50): design, bench (15 of 15), size, coverage, structure, crossings, equiv, grid, mutants, antenna, macros, placement, parasitics, slack (45 of 45), corners, rtl, gatesim (24 of 24), frozen, exceptions, clocks, constrained, sdc, power, routing, IR and LVS pass; electrical is open on one pin::
+
+    OPEN  electrical   17 of 19 items passed, 428 s
+        fail slew/func/ss_100C_1v60: 1 pins over; worst wire11181/A 1.02 ns (at most 1)
+        fail slew/shift/ss_100C_1v60: 1 pins over; worst wire11181/A 1.02 ns (at most 1)
+
+DRC, goals and record had not finished, so the level has no verdict and no recorded figures yet. ``wire11181`` is a wire buffer of the base revision whose input net the ECO rerouted; the ECO's timing step repaired six slew pins on its own extraction and routed again, and this one came out over the limit. A second repair pass on parasitics extracted after that routing, as the base revision's repair round makes, is the expected cure.
