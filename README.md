@@ -42,7 +42,7 @@ Figures come from the sign-off of run route-4 (`make signoff` at the commits abo
 Targets and results, revised revision
 -------------------------------------
 
-Figures from the revised level's sign-off on eco-4, the ECO of route-4's signed-off database (ECO stage inside route-4's make; sign-off `signoff run signoff/huningue_eco.toml -j 8 --record` at commit 257316e), unless the last column names another run. Record: runs/revision.rst.
+Figures from the revised level's sign-off on eco-4, the ECO of route-4's signed-off database (ECO stage inside route-4's make; sign-off `signoff run signoff/huningue_eco.toml -j 8 --record` at commit 257316e), unless the last column names another run. That sign-off had not finished DRC, goals and record when these figures were written, so the level has no verdict and no recorded row yet; every check it had judged passed but electrical. The earlier ECO of route-3's database (eco-trial-2) passed DRC. Record: runs/revision.rst.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
