@@ -146,4 +146,4 @@ The rules of the revised revision were reviewed after netlist freeze in the same
      - Sending rule: no weight packet of another layer between the first packet for an idle bank and the configuration that reads it. When it is broken every step address keeps its last write and the layer runs with it, unflagged. No flop protects the bank, because it cannot tell B's later packets from C's, and holding C until B's configuration deadlocks.
      - case ``eco_order``: A at K = 8, P = 4 in bank 0, B's 64 steps and then C's 24 steps from start step 8, both for bank 1, B's configuration (K = 16, P = 4, bank 1) and 2 tiles, then D's 40 steps for bank 0 and E's 300 steps on both banks, D's configuration (K = 10, P = 4, bank 0) and 2 tiles. B runs with C's steps 8 to 31, E's header waits for the empty block, and D runs with E's steps 0 to 39, as in the model.
 
-The review also asked whether the bank compare adds gate levels to the header take that reaches the activation SRAMs' ``csb0`` pins and the row-ready next state. ``make header-paths`` reads the worst setup path into each of those pins at ss in func mode on both revisions' final databases with the flow's SPEF. On run route-4 and its ECO the six ``csb0`` paths keep their number of cells (20 to 25) and lose 0.26 to 0.27 ns of slack, the worst at 3.042 ns against 3.308 ns; the five row-ready paths keep their cells and their slack within 0.01 ns (worst 1.760 ns). The compare therefore adds no gate level to these paths; the slack it costs sits in the load of the header-take nets and does not matter at 75 MHz. On the ECO of route-3's unrepaired database (eco-trial-2) the reading was the same within 0.02 ns, with one cell more on row 0's path.
+The review also asked whether the bank compare adds gate levels to the header take that reaches the activation SRAMs' ``csb0`` pins and the row-ready next state. ``make header-paths`` reads the worst setup path into each of those pins at ss in func mode on both revisions' final databases with the flow's SPEF. On run route-4 and its ECO (eco-5, the revised revision's sign-off run) the six ``csb0`` paths keep their number of cells (20 to 25) and lose 0.26 to 0.27 ns of slack, the worst at 3.042 ns against 3.308 ns; the five row-ready paths keep their cells and their slack within 0.01 ns (worst 1.764 ns against 1.755 ns). The first ECO of route-4 (eco-4) read the same within 0.012 ns. The compare therefore adds no gate level to these paths; the slack it costs sits in the load of the header-take nets and does not matter at 75 MHz. On the ECO of route-3's unrepaired database (eco-trial-2) the reading was the same within 0.02 ns, with one cell more on row 0's path.

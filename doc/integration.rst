@@ -3,7 +3,7 @@ Huningue-SSA chip integration
 
 Huningue-SSA goes into the chip as one hard block with nine SRAM macros inside. It takes its refill stream from the feature-map buffer, across the die, on its west edge and sends its results out of its east edge. The base revision is the one that goes into the chip floorplan now. Its views come from the final database of run route-4, the run that signed it off, and are described in the hand-off note (Huningue-SSA hand-off views). The revised revision has the same outline, pins and power pins, so it can replace the base revision without a change to the chip floorplan. Both revisions ship, because the revised revision's packet order still awaits the DMA owner's approval.
 
-The base revision is signed off (SIGNOFF PASS on run route-4, recorded). The revised revision's sign-off on the same database is not yet complete; its outline, pins, power pins and port budgets are those below, which its ECO keeps frozen.
+The base revision is signed off (SIGNOFF PASS on run route-4, recorded). The revised revision is signed off too (SIGNOFF PASS on run eco-5, the ECO of route-4's final database, recorded); its outline, pins, power pins and port budgets are those below, which its ECO keeps frozen.
 
 Outline
 -------
@@ -257,7 +257,9 @@ The weight store becomes two banks of 256 steps, and the new header fields below
      - 15:8
      - start step in the bank, read only for an idle bank and with bit 1 at 0
 
-The clock insertion and slack figures above are the base revision's. The revised revision's own sign-off gives its figures.
+The clock insertion and slack figures above are the base revision's. On the revised revision (run eco-5, ``make clock-report`` with its hand-off SPEF of each corner) the tree has 7,454 sinks, the three new flops and the two lock-up latches among them; minimum, mean and maximum insertion are those of the table above at every corner and the skew is within 1 ps of it, and the clock-path slew is 0.238 ns at ss, 0.144 at tt and 0.105 at ff. Its worst setup slack is +0.730 ns (func, ss) and its worst hold slack +0.096 ns (ff), from its sign-off.
+
+Its hand-off views were compared with the base revision's: the LEF is the same, the pin order differs only in the comment line that names the database, and the SDC of each mode differs only in the register whose clock pin the port budgets are measured from (``reorder/beat_data[22]`` against ``reorder/beat_data[0]``), since that register is the one nearest the tree's mean arrival and the new sinks move the mean. The budgets' values are the same.
 
 Packet order for the revised revision
 -------------------------------------

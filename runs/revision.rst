@@ -1,5 +1,5 @@
-Revised revision: function checks and the first ECO trial
-=========================================================
+Revised revision: function checks, ECO trials and sign-off
+==========================================================
 
 The revised revision is the frozen RTL with eco/rtl.patch (two idle-bank flags in ``refill_port``, a both-banks write flag and the start step in ``weight_store``), checked by the revised model and bench, and laid out by a scripted ECO on the base revision's final database.
 
@@ -82,3 +82,45 @@ Sign-off of eco-4 as far as it had run when this record was written (40 minutes 
         fail slew/shift/ss_100C_1v60: 1 pins over; worst wire11181/A 1.02 ns (at most 1)
 
 DRC, goals and record had not finished, so the level has no verdict and no recorded figures yet. ``wire11181`` is a wire buffer of the base revision whose input net the ECO rerouted; the ECO's timing step repaired six slew pins on its own extraction and routed again, and this one came out over the limit. A second repair pass on parasitics extracted after that routing, as the base revision's repair round makes, is the expected cure.
+
+ECO on route-4 with the load buffer (eco-5)
+-------------------------------------------
+
+eco-4's remaining pin was not a routing effect. ``wire11181`` is a base buffer on ``head_data[1]``, a net that the patch reads: the patch's NOR gate ``weight_store/patch_124`` joined it 80 um from its driver, ``refill_port/_389_``, a ``nand2_8``, which has no larger size, so the timing step's driver sizing could do nothing and a second repair pass after routing would have found the same net. eco/timing.tcl (commit 295a6d1) now moves the patch's loads on such a net behind a ``buf_2`` beside the driver, so that the net gains one input pin and a short stub instead of the patch's wire. A probe of the step on eco-4's database found that one net and no other.
+
+The ECO's layout step was not run again (its inputs did not change); ``make eco-layout`` in the same clean checkout at commit 295a6d1 ran the extraction, the timing step, the antenna step and the finish on eco-4's patched database (4 threads, 41 minutes, 02:14 to 02:54 beside the base revision's release run)::
+
+    [INFO FLW-0992] ECO timing after routing: setup WNS 0.729 ns at slow, 3.262 ns at fast; hold WNS 0.502 ns at slow, 0.096 ns at fast;
+      slew 6 and capacitance 0 pins over their limits.
+    [INFO FLW-0998] ECO timing: head_data\[1\] still misses its limit after sizing its driver refill_port/_389_; 1 patch loads moved
+      behind patch_isolate_11897.
+    [INFO FLW-0997] ECO timing: 0 cells added and 4 resized by repair, 1 load buffers added, 15 nets to route again.
+    [INFO FLW-0972] ECO antenna round 1: 3 nets over the rule, 3 diodes added.
+    [INFO FLW-0974] ECO antennas: 0 nets over the rule.
+    [INFO FLW-0975] ECO after routing: setup WNS 0.730 ns at slow, 3.262 ns at fast; hold WNS 0.502 ns at slow, 0.096 ns at fast;
+      slew 0 and capacitance 0 pins over their limits.
+    [INFO FLW-0995] ECO cells: 139 added, 60 removed, 0 resized, 0 moved.
+
+The router needed no retry. The project's own checks on this layout (run by hand in the same checkout, as checks-eco runs them, without its step that copies the revised RTL again while the sign-off read it): ``XCHECK PASS: 338 cycles, 159 beats in, 42 beats out, no unknown output after reset``; ``SCAN SHIFT PASS: 8 chains of 852 to 853 registers``; ``CLOCK REPORT PASS``, 7,454 sinks, insertion 2.692 / 1.594 / 1.135 ns at ss / tt / ff on global-route estimates and 2.627 / 1.502 / 1.030 ns on the hand-off SPEF of each corner (the same as route-4's), skew 0.479 ns at ss, clock-path slew 0.238 ns at ss against 0.25; floorplan check 71 passed, 0 failed. ``make header-paths`` on route-4 and eco-5: see the design review.
+
+``make handoff HANDOFF_REVISION=eco`` in the same checkout wrote the revised revision's views from eco-5 in 7 minutes (03:01 to 03:08). Against the base revision's views from route-4: the LEF is the same byte for byte, and the pin order differs only in its first comment line, which names the database, as the integration note requires; the Liberty files differ in timing values and area (279 lines at ss and tt, 277 at ff); the SDC of each mode differs only in the reference pin of its port budgets, ``reorder/beat_data[22]$_DFF_P_/CLK`` against ``reorder/beat_data[0]$_DFF_P_/CLK``, since the budgets are taken at the register nearest the tree's mean arrival and the ECO's new clock sinks move that mean.
+
+Sign-off of the revised level on eco-5, ``signoff run signoff/huningue_eco.toml -j 8 --record`` in the same checkout at commit 752b532, 03:13 to 04:02 (49 minutes, beside the CI run), after ``make eco-tests``::
+
+    PASS  electrical   19 of 19 items passed, 339 s
+    PASS  slack        45 of 45 items passed, 344 s
+    PASS  gatesim      24 of 24 items passed, 475 s
+    PASS  frozen       6 of 6 items passed, 526 s
+    PASS  lvs          11 of 11 items passed, 1634 s
+    PASS  drc          3 of 3 items passed, 2942 s
+            note: density was not checked
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS huningue_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+A first start of the same run at commit 295a6d1 was stopped after 12 minutes: its electrical check failed because nothing failed under the open-item row of eco-4's slew pin, which commit 752b532 removes; every check it had judged by then passed. Worst slack per mode and corner, setup / hold (ns), TNS 0 (sign-off figures)::
+
+    func   ss_100C_1v60  +0.730 / +0.466    tt_025C_1v80  +2.727 / +0.219    ff_n40C_1v95  +3.251 / +0.096
+    shift  ss_100C_1v60  +4.705 / +0.466    tt_025C_1v80  +7.162 / +0.219    ff_n40C_1v95  +8.196 / +0.096
+
+Frozen figures: 136 cells added, 0 moved, 0 resized, 60 removed, 379 nets rerouted (goal: added plus moved at most 200; the ECO stage's own count of 139 added includes the three antenna diodes). Slew and capacitance: 0 pins over at any corner, worst slew 0.11 ns at an SRAM address pin. Die area 5,571,416 um2, cell area 554,721 um2 (route-4: 554,190), power 191.1 mW at tt (route-4: 191.0), IR drop 0.059% on VDD, DRC 0 markers, LVS clean, clock-pin slew 144 ps at tt, 48.0 MACs per cycle, layer switch 84 cycles (route-4: 341).

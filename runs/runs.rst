@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2) and revision.rst (eco-trial, eco-trial-2).
+Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2) and revision.rst (eco-trial, eco-trial-2, eco-4, eco-5).
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +256,13 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 0 (router)
      -
      - 138 cells added, 60 removed, 0 moved; 1 slew pin over at ss (1.02 ns); record revision.rst
+   * - eco-5
+     - 295a6d1 (eco-4's patched database; extraction, timing, antenna and finish steps again), sign-off at 752b532
+     - GDS, own checks, hand-off views, sign-off of the revised revision
+     - +0.730
+     - 0
+     - +0.096
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 554,721 (sign-off's cell area)
+     - SIGNOFF PASS (recorded); 136 cells added, 0 moved, 0 resized, 60 removed (sign-off's count); 0 slew and 0 capacitance pins over; record revision.rst
