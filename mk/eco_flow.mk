@@ -1,4 +1,4 @@
-.PHONY: eco-synth eco-layout
+.PHONY: eco-synth eco-layout eco-picture
 
 # REVISED REVISION
 # The ECO runs in flow variant eco, beside the base revision's variants. ECO_BASE_VARIANT names the
@@ -61,3 +61,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_3_fillcell.odb
 
 $(WORK)/reports/sky130hd/huningue/$(ECO_VARIANT)/6_eco_cells.rpt: $(ECO_RESULTS)/6_final.gds eco/report.tcl
 	$(call eco_stage,eco/report.tcl,6_eco_report)
+
+# PICTURE
+# The ECO's final database, with the cells that the ECO added (its patch cells, load buffers,
+# lock-up latches and diodes, and the three new registers) drawn as black squares.
+ECO_PICTURE_MARK = (^|/)patch_|/bank_idle\[|/write_both\$$
+eco-picture: $(ECO_RESULTS)/6_final.odb
+	mkdir -p runs
+	openroad -python -no_splash -exit scripts/layout_picture.py $< runs/6_final_eco.png '$(ECO_PICTURE_MARK)'
+

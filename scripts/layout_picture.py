@@ -1,4 +1,9 @@
-"""Draws a placed database as a PNG: macros as outlines, cells as density by unit."""
+"""Draws a placed database as a PNG: macros as outlines, cells as density by unit.
+
+An optional third argument is a regular expression: cells whose names match it are drawn as black
+squares of 5 by 5 pixels over the density, so that a few cells (an ECO's) can be found.
+"""
+import re
 import struct
 import sys
 import zlib
@@ -8,6 +13,7 @@ import odb
 
 ODB_PATH = sys.argv[1]
 PNG_PATH = sys.argv[2]
+MARK = re.compile(sys.argv[3]) if len(sys.argv) > 3 else None
 UM_PER_PIXEL = 2.0
 
 COLORS = [
@@ -35,6 +41,7 @@ height = int(die.yMax() / scale) + 1
 # DENSITY BY UNIT
 density = {}
 outlines = []
+marks = []
 for inst in block.getInsts():
     master = inst.getMaster()
     box = inst.getBBox()
@@ -50,6 +57,8 @@ for inst in block.getInsts():
             color = unit_color
             break
     pixel = (int((box.xMin() + box.xMax()) / 2 / scale), int((box.yMin() + box.yMax()) / 2 / scale))
+    if MARK and MARK.search(name):
+        marks.append(pixel)
     area = (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
     cell = density.setdefault(pixel, {})
     cell[color] = cell.get(color, 0) + area
@@ -71,6 +80,15 @@ for x0, y0, x1, y1 in outlines:
     for y in range(bottom, top + 1):
         for x in (left, right):
             image[height - 1 - y][x] = [0, 0, 0]
+
+# MARKED CELLS
+for x, y in marks:
+    for dx in range(-2, 3):
+        for dy in range(-2, 3):
+            if 0 <= x + dx < width and 0 <= y + dy < height:
+                image[height - 1 - (y + dy)][x + dx] = [0, 0, 0]
+if MARK:
+    print(f"layout picture: {len(marks)} cells marked")
 
 # PNG
 raw = b"".join(b"\x00" + bytes(sum(row, [])) for row in image)
