@@ -1,0 +1,82 @@
+Release 1.0
+===========
+
+Both levels ran with ``--release`` (the release bars: nothing may be open, and the main figures must lie within 2% of the recorded ones in runs/signoff.csv) in the clean checkout that built route-4 and eco-5, at commit 34718d4, the commit that records eco-5. The two commands of ``make release`` were started by hand side by side: ``signoff run signoff/huningue_eco.toml -j 8 --release`` (04:02 to 04:51) and ``signoff run signoff/huningue.toml -j 6 --release`` (04:04 to 04:51). An earlier base release run at commit 295a6d1, whose base-level inputs are the same, also passed (29 checks).
+
+Base revision (route-4)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         (not applicable: the checkout has no lock folder beside it)
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        15 of 15 items passed, 25 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  coverage     3 of 3 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  equiv        6 of 6 items passed, 138 s
+    PASS  crossings    4 of 4 items passed, 158 s
+    PASS  grid         7 of 7 items passed, 283 s
+    PASS  placement    4 of 4 items passed, 305 s
+    PASS  antenna      1 of 1 items passed, 369 s
+    PASS  rtl          6 of 6 items passed, 385 s
+    PASS  parasitics   3 of 3 items passed, 406 s
+    PASS  electrical   19 of 19 items passed, 406 s
+    PASS  slack        45 of 45 items passed, 408 s
+    PASS  corners      12 of 12 items passed, 408 s
+    PASS  exceptions   3 of 3 items passed, 548 s
+    PASS  constrained  19 of 19 items passed, 548 s
+    PASS  clocks       10 of 10 items passed, 548 s
+    PASS  sdc          20 of 20 items passed, 549 s
+    PASS  macros       11 of 11 items passed, 600 s
+    PASS  gatesim      24 of 24 items passed, 654 s
+    PASS  power        3 of 3 items passed, 656 s
+    PASS  routing      6 of 6 items passed, 777 s
+    PASS  mutants      2 of 2 items passed, 842 s
+    PASS  ir           2 of 2 items passed, 897 s
+    PASS  lvs          11 of 11 items passed, 1449 s
+    PASS  drc          3 of 3 items passed, 2470 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS huningue: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Revised revision (eco-5)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         (not applicable: the checkout has no lock folder beside it)
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 18 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  coverage     3 of 3 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  crossings    4 of 4 items passed, 162 s
+    PASS  equiv        6 of 6 items passed, 214 s
+    PASS  grid         7 of 7 items passed, 270 s
+    PASS  antenna      1 of 1 items passed, 315 s
+    PASS  placement    4 of 4 items passed, 339 s
+    PASS  parasitics   3 of 3 items passed, 358 s
+    PASS  macros       11 of 11 items passed, 358 s
+    PASS  electrical   19 of 19 items passed, 360 s
+    PASS  slack        45 of 45 items passed, 366 s
+    PASS  corners      12 of 12 items passed, 366 s
+    PASS  mutants      2 of 2 items passed, 370 s
+    PASS  rtl          6 of 6 items passed, 425 s
+    PASS  gatesim      24 of 24 items passed, 464 s
+    PASS  frozen       6 of 6 items passed, 496 s
+    PASS  exceptions   3 of 3 items passed, 500 s
+    PASS  constrained  19 of 19 items passed, 501 s
+    PASS  clocks       10 of 10 items passed, 501 s
+    PASS  sdc          20 of 20 items passed, 509 s
+    PASS  power        3 of 3 items passed, 604 s
+    PASS  routing      6 of 6 items passed, 753 s
+    PASS  ir           2 of 2 items passed, 773 s
+    PASS  lvs          11 of 11 items passed, 1544 s
+    PASS  drc          3 of 3 items passed, 2601 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS huningue_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock is not applicable in a clean checkout, which has no lock folder beside it; the lock line of each excerpt above is shortened to say so, and the other lines are as printed. No check was skipped or waived, and signoff/pending lists nothing.

@@ -9,12 +9,16 @@ Final database of run route-4, the base revision's sign-off run (`make picture P
 
 The block ships in two revisions. The base revision is the frozen RTL through the whole flow. The revised revision adds the weight banks that let the next layer's weights load while the array runs, as an RTL patch (eco/rtl.patch) and a scripted ECO on the base revision's final database (make eco-layout).
 
-The base revision is **signed off**: `signoff run signoff/huningue.toml --record` gives SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels and faults not applicable, record written) on run route-4, a `make signoff` in a clean checkout with an empty build folder (commit 598aa4e, restarted at 807190b before the repair round; see runs/route4.rst), and the project's own checks pass on the same database. The revised revision is not signed off: its ECO on route-4's signed-off database (eco-4) has one slew pin over the limit at ss (1.02 ns against 1.0 ns), which that level's sign-off lists as open; see the table below. No release run has been made.
+Both revisions are **signed off**. The base revision: `signoff run signoff/huningue.toml --record` gives SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels and faults not applicable, record written) on run route-4, a `make signoff` in a clean checkout with an empty build folder (commit 598aa4e, restarted at 807190b before the repair round; see runs/route4.rst), and the project's own checks pass on the same database. The revised revision: `signoff run signoff/huningue_eco.toml --record` gives SIGNOFF PASS (29 checks pass; lock, rebuilt, levels and faults not applicable, record written) on run eco-5, the ECO of route-4's signed-off database in the same checkout (commit 295a6d1, which reran the ECO's timing, antenna and finish steps on the patched database of the make's own ECO, eco-4; sign-off at commit 752b532), and the project's own checks pass on it (runs/revision.rst). Both levels are **released**: `signoff run --release` on each gives SIGNOFF PASS at commit 34718d4, the release commit (base 29 checks pass, revised 30; runs/release.rst).
+
+![revised revision](runs/6_final_eco.png)
+
+Final database of run eco-5 (`make eco-picture`): the cells that the ECO added are the black squares, in the control region but for a lock-up latch and a diode where a new register joins a chain in the array.
 
 Targets and results, base revision
 ----------------------------------
 
-Figures come from the sign-off of run route-4 (`make signoff` at the commits above; the sign-off itself at commit 74e5cf4, `signoff run signoff/huningue.toml -j 8 --record`, 47 minutes, recorded in runs/signoff.csv) unless the last column names another run. Records are in runs/ (route4.rst for route-4, route3.rst for route-3, revision.rst for the revised revision).
+Figures come from the sign-off of run route-4 (`make signoff` at the commits above; the sign-off itself at commit 74e5cf4, `signoff run signoff/huningue.toml -j 8 --record`, 47 minutes, recorded in runs/signoff.csv) unless the last column names another run. Records are in runs/ (route4.rst for route-4, route3.rst for route-3, revision.rst for the revised revision, release.rst for release 1.0).
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
@@ -42,34 +46,40 @@ Figures come from the sign-off of run route-4 (`make signoff` at the commits abo
 Targets and results, revised revision
 -------------------------------------
 
-Figures from the revised level's sign-off on eco-4, the ECO of route-4's signed-off database (ECO stage inside route-4's make; sign-off `signoff run signoff/huningue_eco.toml -j 8 --record` at commit 257316e), unless the last column names another run. That sign-off had not finished DRC, goals and record when these figures were written, so the level has no verdict and no recorded row yet; every check it had judged passed but electrical. The earlier ECO of route-3's database (eco-trial-2) passed DRC. Record: runs/revision.rst.
+Figures come from the revised level's sign-off of run eco-5, the ECO of route-4's signed-off database (`signoff run signoff/huningue_eco.toml -j 8 --record` at commit 752b532, 49 minutes, recorded in runs/signoff.csv), unless the last column names another run. Record: runs/revision.rst.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
-| bench on the revised RTL and on the ECO's final netlist, every base case and nine revised cases | all runs pass | 15 of 15 on RTL, gatesim 24 of 24 | met | eco-4 sign-off |
-| throughput | 48.0 MACs/cycle | 48.0 | met | eco-4 sign-off |
-| layer switch, same two-layer stream | figure only | 84 cycles (base revision 341) | | eco-4 and route-4 sign-offs |
-| coverage, mutants | as the base revision | 100% lines, 98.9% branches; 96.7% and 95% | met | eco-4 sign-off |
-| equivalence and RTL match of the ECO's final netlist | proved | pass | met | eco-4 sign-off |
-| ECO size | at most 200 cells added or moved | 138 added, 0 moved, 0 resized, 60 removed (ECO stage's count) | met | eco-4 |
-| setup and hold, every mode and corner | no negative slack | pass at every corner (see runs/revision.rst) | met | eco-4 sign-off |
-| slew and capacitance | as the base revision | 1 slew pin over at ss: wire11181/A 1.02 ns against 1.0 ns (func and shift); no capacitance pin | open | eco-4 sign-off |
-| scan, reset, clock, floorplan on the ECO layout | as the base revision | scan shift 8 chains of 852 to 853; four-state reset passes; insertion 2.69 ns at ss (global-route estimates); floorplan check 71 of 71 | met | eco-4, own checks |
-| header take into csb0 and row ready | no gate level that matters | csb0 paths keep their cells, lose 0.26 to 0.27 ns (worst +3.042 ns); row ready unchanged | | `make header-paths`, route-4 and eco-4 |
+| bench on the revised RTL and on the ECO's final netlist, every base case and nine revised cases | all runs pass | 15 of 15 on RTL, gatesim 24 of 24 | met | eco-5 sign-off |
+| throughput | 48.0 MACs/cycle | 48.0 | met | eco-5 sign-off |
+| layer switch, same two-layer stream | figure only | 84 cycles (base revision 341) | | eco-5 and route-4 sign-offs |
+| coverage, mutants | as the base revision | 100% lines, 98.9% branches; 96.7% and 95% | met | eco-5 sign-off |
+| equivalence and RTL match of the ECO's final netlist | proved | pass (with scan_en = 0) | met | eco-5 sign-off |
+| ECO size | at most 200 cells added or moved | 136 added, 0 moved, 0 resized, 60 removed, 379 nets rerouted (the ECO stage counts 139 added, with its 3 antenna diodes) | met | eco-5 sign-off |
+| frozen ports, pins, pin order, outline, clock tree | unchanged but the listed new sinks | 0 changes | met | eco-5 sign-off |
+| setup, func and shift, every corner | no negative slack | worst +0.730 ns (func, ss); tt +2.727, ff +3.251; shift ss +4.705, tt +7.162, ff +8.196; TNS 0 | met | eco-5 sign-off |
+| hold, every mode and corner | no negative slack | worst +0.096 ns (ff); ss +0.466, tt +0.219 | met | eco-5 sign-off |
+| slew and capacitance | as the base revision | none over at any corner (eco-4: 1 slew pin at 1.02 ns) | met | eco-5 sign-off |
+| antennas, routing, grid, placement, macros | clean | pass | met | eco-5 sign-off |
+| DRC, LVS | clean | DRC 0 markers (density rules not judged); LVS clean with the SRAMs as black boxes | met | eco-5 sign-off |
+| static IR drop, power | 3% per rail; power figure only | 0.059% on VDD; 191.1 mW at tt | met | eco-5 sign-off |
+| die area | 5,510,000 to 5,630,000 um2 | 5,571,416 um2 (the base revision's outline) | met | eco-5 sign-off |
+| scan, reset, clock, floorplan on the ECO layout | as the base revision | scan shift 8 chains of 852 to 853; four-state reset passes; insertion 2.627 / 1.502 / 1.030 ns at ss / tt / ff with the hand-off SPEF, clock-path slew 0.238 ns at ss; floorplan check 71 of 71 | met | eco-5, own checks |
+| header take into csb0 and row ready | no gate level that matters | csb0 paths keep their cells, lose 0.26 to 0.27 ns (worst +3.042 ns); row ready within 0.01 ns | | `make header-paths`, route-4 and eco-5 |
+| hand-off views | same LEF and pin order as the base revision | LEF identical, pin order identical but its comment line | met | eco-5, `make handoff HANDOFF_REVISION=eco` |
 
 The plan estimated 37,000 cells. The first synthesis gives 63,400 cells (0.42 mm2) because ABC's area script with no adder map builds carry trees for every adder, which the PE's 24-bit accumulate needs to fit the period; see runs/ for the measurement. The planned size in the specification is corrected to this count. The locked limits state 74,000 cells as the planned size, which is twice the requirement's estimate; the size check passes against it.
 
 The block is flat, so there is no hierarchy to time flat.
 
-Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the base revision's hand-off views (`make handoff HANDOFF_REVISION=base`, 7 minutes, see runs/route4.rst). RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
+Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
 
-Open, each in signoff/pending with its figure:
+Open: signoff/pending lists nothing. What is still open is how the figures were made:
 
-- Revised revision, electrical: one slew pin over at ss on the ECO of route-4 (wire11181/A, 1.02 ns against 1.0 ns, in func and shift). The ECO's timing step repaired six such pins and routed again, and this one came out of that routing over the limit; a second repair pass on parasitics extracted after that routing, as the base revision's repair round makes, is the expected cure.
-- The revised revision's hand-off views (`make handoff HANDOFF_REVISION=eco`) were not written, and the release (`make release`) was not run, since the revised level does not pass yet.
-- Both levels' sign-offs came from a clean checkout, but not from one uninterrupted `make signoff`: the make was restarted once before the repair round at a newer commit, and both sign-off commands were run by hand after the make's own step had been refused (runs/route4.rst).
+- Both levels' sign-offs come from one clean checkout with an empty build folder, but not from one uninterrupted `make signoff`: the make was restarted once before the base revision's repair round at a newer commit (runs/route4.rst); the ECO's timing, antenna and finish steps ran again at commit 295a6d1 on the make's own patched database after the slew fix (eco-5, runs/revision.rst); the sign-off commands, `--record` and `--release`, were run by hand (the make's own first step was refused, since the command takes `--record` and `--release` only in separate runs, and make signoff now records; the two release runs ran side by side, where `make release` runs them one after the other); and the revised layout's own checks were run by hand as checks-eco runs them, without its step that copies the revised RTL again, because the level's sign-off was reading that copy at the time.
+- CI takes 25 minutes, not the 20 that were aimed at: global placement alone takes about 21.
 
-Known weaknesses: no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the clock report in make signoff reads global-route estimates unless it is given the SPEF of each corner (CLOCK_SPEF_slow and the others); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database.
+Known weaknesses: no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the clock report in make signoff reads global-route estimates unless it is given the SPEF of each corner (CLOCK_SPEF_slow and the others); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
 Using it
 --------
@@ -80,11 +90,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 0d752ed passed in 29 minutes on the build machine with other runs beside it. A second one at commit 234fd01 passed every part but the revised level's function checks, which a kill aimed at another sign-off run stopped; run alone afterwards in the same checkout (`make eco-function`), they passed in 3 minutes. CI takes about 29 minutes, not the 20 that were aimed at: global placement alone takes about 21.
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 752b532 (the last commit that changes a script; later commits change records, documents and the picture target) passed in 25 minutes (1,525 s) on the build machine, beside the revised level's sign-off. CI takes about 25 minutes, not the 20 that were aimed at: global placement alone takes about 21.
 
-`make signoff` builds the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
+`make signoff` builds the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10; the ECO took 75 minutes at 4 threads (eco-4; its timing, antenna and finish steps 41 minutes in eco-5) and the revised level's sign-off 49 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
-Other targets: `make cases` and `make eco-cases` (regenerate tests/cases from the models), `make eco-rtl` and `make eco-tests` (the revised RTL and bench in build/eco), `make eco-synth`, `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make grt` (stops before detailed routing), `make eco` (detailed routing and the repair round on the routed database), `make route`, `make final`, `make gds`, `make early`, `make picture`. A stage runs again only when the content of its scripts or its section of flow/config.mk changes. `signoff run signoff/huningue.toml -D variant=NAME` judges another flow variant.
+Other targets: `make cases` and `make eco-cases` (regenerate tests/cases from the models), `make eco-rtl` and `make eco-tests` (the revised RTL and bench in build/eco), `make eco-synth`, `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make grt` (stops before detailed routing), `make eco` (detailed routing and the repair round on the routed database), `make route`, `make final`, `make gds`, `make early`, `make picture`, `make eco-picture`. A stage of the base revision runs again only when the content of its scripts or its section of flow/config.mk changes; the ECO's steps follow the dates of their files. `signoff run signoff/huningue.toml -D variant=NAME` judges another flow variant.
 
 Layout of the repository
 ------------------------
