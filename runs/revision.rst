@@ -81,7 +81,7 @@ Sign-off of eco-4 as far as it had run when this record was written (40 minutes 
         fail slew/func/ss_100C_1v60: 1 pins over; worst wire11181/A 1.02 ns (at most 1)
         fail slew/shift/ss_100C_1v60: 1 pins over; worst wire11181/A 1.02 ns (at most 1)
 
-DRC, goals and record had not finished, so the level has no verdict and no recorded figures yet. ``wire11181`` is a wire buffer of the base revision whose input net the ECO rerouted; the ECO's timing step repaired six slew pins on its own extraction and routed again, and this one came out over the limit. A second repair pass on parasitics extracted after that routing, as the base revision's repair round makes, is the expected cure.
+DRC, goals and record had not finished, so the level has no verdict and no recorded figures yet. ``wire11181`` is a wire buffer of the base revision whose input net the ECO rerouted; the ECO's timing step repaired six slew pins on its own extraction and routed again, and this one came out over the limit. A second repair pass on parasitics extracted after that routing, as the base revision's repair round makes, was taken for the cure at the time; eco-5 below found another cause.
 
 ECO on route-4 with the load buffer (eco-5)
 -------------------------------------------
