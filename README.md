@@ -77,7 +77,7 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 Open: signoff/pending lists nothing. What is still open is how the figures were made:
 
 - Both levels' sign-offs come from one clean checkout with an empty build folder, but not from one uninterrupted `make signoff`: the make was restarted once before the base revision's repair round at a newer commit (runs/route4.rst); the ECO's timing, antenna and finish steps ran again at commit 295a6d1 on the make's own patched database after the slew fix (eco-5, runs/revision.rst); the sign-off commands, `--record` and `--release`, were run by hand (the make's own first step was refused, since the command takes `--record` and `--release` only in separate runs, and make signoff now records; the two release runs ran side by side, where `make release` runs them one after the other); and the revised layout's own checks were run by hand as checks-eco runs them, without its step that copies the revised RTL again, because the level's sign-off was reading that copy at the time.
-- CI takes 25 minutes, not the 20 that were aimed at: global placement alone takes about 21.
+- CI takes 21 to 25 minutes, not the 20 that were aimed at (1,263 s at commit 37a5f40 with nothing beside it): global placement alone takes most of it.
 
 Known weaknesses: no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the clock report in make signoff reads global-route estimates unless it is given the SPEF of each corner (CLOCK_SPEF_slow and the others); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
@@ -90,7 +90,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 752b532 (the last commit that changes a script; later commits change records, documents and the picture target) passed in 25 minutes (1,525 s) on the build machine, beside the revised level's sign-off. CI takes about 25 minutes, not the 20 that were aimed at: global placement alone takes about 21.
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 37a5f40 (later commits change only records and this README) passed in 21 minutes (1,263 s), with no other run on the build machine; one at commit 752b532 passed in 25 minutes beside the revised level's sign-off. CI takes 21 to 25 minutes, not the 20 that were aimed at: global placement alone takes 15 minutes of it (21 with other runs beside it).
 
 `make signoff` builds the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10; the ECO took 75 minutes at 4 threads (eco-4; its timing, antenna and finish steps 41 minutes in eco-5) and the revised level's sign-off 49 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
