@@ -1,40 +1,55 @@
 .PHONY: signoff signoff-base signoff-eco checks-base checks-eco release
 
 # SIGN-OFF
-# Both revisions, each level recorded in runs/signoff.csv, then the project's own checks on both
-# layouts. The revised revision is the ECO on the base revision's final database. The two levels'
-# checks write into folders of their own, so that make -j 2 can run them side by side.
+# Both revisions, each level recorded in runs/signoff.csv, then the project's own checks on each
+# layout after that layout's own sign-off. The revised revision is the ECO on the base revision's
+# final database. The two levels' checks write into folders of their own, so that make -j 2 can
+# run them side by side.
+#
+# Release 1.0 is the default: flow variant base and its ECO, variant eco. Release 1.1 is
+# FLOW_VARIANT=spares ECO_VARIANT=metal: the base revision with spare cells and the revised
+# revision as a metal-only ECO on it.
 SIGNOFF_JOBS ?= 8
 # --record writes each level's figures to runs/signoff.csv. The sign-off command takes --release
 # only in a run of its own, which compares its figures with the recorded ones (make release).
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_VARIANTS = -D variant=$(FLOW_VARIANT)
+SIGNOFF_ECO_VARIANTS = -D variant=$(ECO_VARIANT) -D base=$(FLOW_VARIANT)
+SIGNOFF_DIR = build/signoff
 
-signoff: signoff-base signoff-eco checks-base checks-eco
+signoff: checks-base checks-eco
 
 signoff-base: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
-	signoff run signoff/huningue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/huningue.toml $(SIGNOFF_VARIANTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco: eco-layout eco-tests
-	signoff run signoff/huningue_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/huningue_eco.toml $(SIGNOFF_ECO_VARIANTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-checks-base: $(RESULTS)/6_final.odb
+# Each level's own checks follow its sign-off, which has just copied nothing that they read: the
+# revised RTL and bench were copied once, before the ECO's synthesis and the revised sign-off. The
+# clock report reads the parasitics that the level's sign-off extracted, one SPEF per corner.
+spef_of = CLOCK_SPEF_slow=$(SIGNOFF_DIR)/$(1)/parasitics/ss_100C_1v60.spef \
+  CLOCK_SPEF_typical=$(SIGNOFF_DIR)/$(1)/parasitics/tt_025C_1v80.spef \
+  CLOCK_SPEF_fast=$(SIGNOFF_DIR)/$(1)/parasitics/ff_n40C_1v95.spef
+
+checks-base: signoff-base
 	$(MAKE) formal
 	$(MAKE) xcheck
 	$(MAKE) scan-sim
-	$(MAKE) clock-report
+	$(MAKE) clock-report $(call spef_of,huningue)
 	$(MAKE) check-floorplan
 
-checks-eco: eco-layout
-	$(MAKE) eco-rtl
+checks-eco: signoff-eco
 	$(MAKE) xcheck XCHECK_RTL=$(ECO_RTL_ROOT)/rtl XCHECK_WORK=build/xcheck-eco
 	SCAN_SIM_WORK=build/scan_sim-eco $(MAKE) scan-sim SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb \
 	  SCAN_CHAIN_LIST=$(ECO_RESULTS)/scan_chains.txt
-	CLOCK_REPORT_DIR=build/clock_report-eco $(MAKE) clock-report CLOCK_DESIGN=$(ECO_RESULTS)/6_final.odb
+	CLOCK_REPORT_DIR=build/clock_report-eco $(MAKE) clock-report CLOCK_DESIGN=$(ECO_RESULTS)/6_final.odb \
+	  $(call spef_of,huningue_eco)
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(ECO_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 # RELEASE
 # The release bars on both levels, against the figures that make signoff recorded and committed.
 release:
-	signoff run signoff/huningue.toml -j $(SIGNOFF_JOBS) --release
-	signoff run signoff/huningue_eco.toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/huningue.toml $(SIGNOFF_VARIANTS) -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/huningue_eco.toml $(SIGNOFF_ECO_VARIANTS) -j $(SIGNOFF_JOBS) --release

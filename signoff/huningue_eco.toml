@@ -1,9 +1,10 @@
-include = "signoff/huningue_eco.limits.toml"
+include = ["signoff/huningue_eco.limits.toml", "signoff/huningue_eco_$variant.toml"]
 design = "eco/design.json"
 # About 66,000 placed cells, so every tool gets four times its default time-out.
 patience = 4
 
-# The flow variant to judge; the ECO's results are in variant eco.
+# The ECO's variant and the base variant that it patches: eco on base (release 1.0), or metal on
+# spares (release 1.1). What differs between the two ECOs is in signoff/huningue_eco_VARIANT.toml.
 [vars]
 variant = "eco"
 base = "base"
@@ -80,24 +81,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flip-flops become scan flip-flops and the eight chains are stitched after global placement. The RTL ties scan_out low until then."
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*", "patch_lockup_*"]
-reason = "Lock-up latches where a scan chain passes from one clock branch to another, from the base revision's stitch and from the ECO where its new flops join a chain. Each is open while its launching clock is low, which gives the shift path half a cycle of hold margin."
-
-
-# FROZEN
-# The revised revision is an ECO on the base revision's final database. The new flops join
-# existing clock-tree leaves, which adds them to the tree's sinks.
-[frozen]
-start = "build/flow/results/sky130hd/huningue/$base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["*bank_idle*", "*write_both*", "patch_lockup_*"]
-reason = "The three flops of the revised revision (the idle-bank flags and the both-banks write flag) are new sinks of existing clock-tree leaves, and so are the lock-up latches where they join a scan chain on another clock branch."
-
-# At most 200 cells added or moved, as the requirement allows an ECO
-[[goal]]
-figure = "eco_cells_added_or_moved"
-value = "cells_added + cells_moved"
-max = 200
