@@ -36,9 +36,9 @@ Views
      - none
      - metal density fill, which this step does not add
    * - ``huningue.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``write_abstract_lef -bloat_occupied_layers``, then ``scripts/handoff_antenna.py`` adds each signal pin's antenna figures from the database
      - none
-     - antenna figures and the wiring inside the block
+     - the wiring inside the block
    * - ``huningue_ss_100C_1v60.lib``, ``huningue_tt_025C_1v80.lib``, ``huningue_ff_n40C_1v95.lib``
      - ``write_timing_model``, one openroad session for each corner
      - as named
@@ -74,7 +74,7 @@ Abstract
 The abstract blocks every layer that holds a shape over the whole block outline. Signals fill met1 to met4 and the power grid takes met5, so there is no free track over the block worth offering to the top. A solid obstruction also keeps the top's router away from wires that a shape-by-shape abstract would only approximate, and it keeps the file small.
 
 - The supply pins ``VDD`` and ``VSS`` are the block's horizontal met5 straps, which lie inside the met5 obstruction. The top's met5 grid must land on these straps and run no other met5 wire over the block.
-- The abstract has no antenna figures, because OpenROAD writes none. Nets that the top routes into the block's inputs must be checked for antennas on the chip's GDS.
+- OpenROAD writes no antenna figures, so ``scripts/handoff_antenna.py`` adds them after each pin's ``DIRECTION`` line: ``ANTENNAGATEAREA`` on every input (the gate area of the cell inputs on its net) and ``ANTENNADIFFAREA`` where a driver or diode sits on the net. ``scripts/handoff_lef_check.py`` then fails the view if a signal pin lacks its figure. The integration note says what the chip's antenna check must assume.
 
 Timing models
 -------------

@@ -93,7 +93,7 @@ We ask for a placement halo of 10 um around the die, the same halo that the bloc
 Routing layers
 --------------
 
-Signals inside the block use met1 to met4 only, and met5 carries power only. The pins are on met2 (south) and met3 (west and east). Nets that the chip routes into the block's inputs must be checked for antennas on the chip's GDS, because the abstract carries no antenna figures.
+Signals inside the block use met1 to met4 only, and met5 carries power only. The pins are on met2 (south) and met3 (west and east). Each signal pin of the abstract carries antenna figures read from the final database. An input pin gives the summed gate area of the cell inputs that its net reaches inside the block (``ANTENNAGATEAREA``), and a pin whose net holds a driver or an antenna diode gives their summed diffusion (``ANTENNADIFFAREA``), which every output and 40 of the 81 inputs have. The block's sign-off has already checked the wire inside the block, so the chip's antenna check must judge only its own wire into each pin against the gate area and diffusion given there, and must take an input without a diffusion figure to have no diode protection inside the block.
 
 Clock
 -----
@@ -187,8 +187,8 @@ What the views leave out
      - metal density fill
      - its own fill over the block (next section)
    * - LEF
-     - antenna figures and the block's wiring, which is one solid obstruction
-     - an antenna check of the nets into the block on the chip's GDS
+     - the block's wiring, which is one solid obstruction, and its metal areas for the antenna check
+     - the block's own antenna check, and the chip's check of its wire into each pin against the pin's figures (section "Routing layers")
    * - Liberty, per corner
      - derates, the ``shift`` mode and power; the SRAMs have a typical view only, so paths through them are estimates at ss and ff
      - its own derates on the block, and flat timing of ``shift`` with the netlist, the SPEF and ``huningue_shift.sdc``

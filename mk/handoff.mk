@@ -11,7 +11,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SIGNOFF_CORNER = ss_100C_1v60
 HANDOFF_MODES = func shift
-HANDOFF_ECO_RESULTS = $(WORK)/results/sky130hd/huningue/eco
+HANDOFF_ECO_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_VARIANT)
 
 ifneq ($(filter-out base eco,$(HANDOFF_REVISION))$(if $(strip $(HANDOFF_REVISION)),,none),)
 $(error HANDOFF_REVISION takes base, eco or both, not '$(HANDOFF_REVISION)')
@@ -63,9 +63,14 @@ $(1)/$(HANDOFF_NAME).gds: $(2)/6_final.gds
 	cp $$< $$@ && test -s $$@ $$(handoff_clean)
 
 # ABSTRACT
-$(1)/$(HANDOFF_NAME).lef: $(2)/6_final.odb scripts/handoff_lef.tcl
+# write_abstract_lef gives the pins no antenna figures, so they are added from the database to a copy
+# of its output, which stays in the work folder.
+$(1)/$(HANDOFF_NAME).lef: $(2)/6_final.odb scripts/handoff_lef.tcl scripts/handoff_antenna.py scripts/handoff_lef_check.py
 	mkdir -p $$(@D)/work
-	HANDOFF_ODB=$$< HANDOFF_OUTPUT=$$@ $$(call handoff_openroad,lef) && grep -q '^MACRO ' $$@ $$(handoff_clean)
+	HANDOFF_ODB=$$< HANDOFF_OUTPUT=$$(@D)/work/$(HANDOFF_NAME)_abstract.lef $$(call handoff_openroad,lef) \
+	  && HANDOFF_ODB=$$< HANDOFF_ABSTRACT=$$(@D)/work/$(HANDOFF_NAME)_abstract.lef HANDOFF_OUTPUT=$$@ \
+	     openroad -python -no_splash -no_init -exit scripts/handoff_antenna.py \
+	  && grep -q '^MACRO ' $$@ && $$(PYTHON) scripts/handoff_lef_check.py $$@ $$(handoff_clean)
 
 # PARASITICS
 $(1)/$(HANDOFF_NAME)_%.spef: $(2)/6_final.odb scripts/handoff_spef.tcl
