@@ -27,7 +27,8 @@ signoff-eco: eco-layout eco-tests
 
 # Each level's own checks follow its sign-off, which has just copied nothing that they read: the
 # revised RTL and bench were copied once, before the ECO's synthesis and the revised sign-off. The
-# clock report reads the parasitics that the level's sign-off extracted, one SPEF per corner.
+# clock report and the critical paths read the parasitics that the level's sign-off extracted, one
+# SPEF per corner.
 spef_of = CLOCK_SPEF_slow=$(SIGNOFF_DIR)/$(1)/parasitics/ss_100C_1v60.spef \
   CLOCK_SPEF_typical=$(SIGNOFF_DIR)/$(1)/parasitics/tt_025C_1v80.spef \
   CLOCK_SPEF_fast=$(SIGNOFF_DIR)/$(1)/parasitics/ff_n40C_1v95.spef
@@ -37,6 +38,7 @@ checks-base: signoff-base
 	$(MAKE) xcheck
 	$(MAKE) scan-sim
 	$(MAKE) clock-report $(call spef_of,huningue)
+	$(MAKE) critical-paths CRITICAL_SPEF_DIR=$(SIGNOFF_DIR)/huningue/parasitics
 	$(MAKE) check-floorplan
 
 checks-eco: signoff-eco
@@ -45,6 +47,8 @@ checks-eco: signoff-eco
 	  SCAN_CHAIN_LIST=$(ECO_RESULTS)/scan_chains.txt
 	CLOCK_REPORT_DIR=build/clock_report-eco $(MAKE) clock-report CLOCK_DESIGN=$(ECO_RESULTS)/6_final.odb \
 	  $(call spef_of,huningue_eco)
+	$(MAKE) critical-paths CRITICAL_DESIGN=$(ECO_RESULTS)/6_final.odb CRITICAL_SIGNOFF=signoff/huningue_eco.toml \
+	  CRITICAL_SPEF_DIR=$(SIGNOFF_DIR)/huningue_eco/parasitics CRITICAL_REPORT_DIR=build/critical_paths-eco
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(ECO_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
