@@ -91,8 +91,31 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_STAMP)
 
 # Global placement ends with the control region, the chains and the SRAM pin buffers in place,
 # which is as far as CI goes.
+ifneq ($(FLOW_VARIANT),spares)
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_STAMP)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+else
+# SPARE CELLS
+# In flow variant spares the flow's global placement is kept as 3_3_place_base.odb, with its chain
+# list, and flow/spares.tcl writes 3_3_place_gp.odb with the spare cells in it. It reads the
+# revised revision's synthesized netlist of ECO variant metal to find where the change lies.
+SPARES_STAMP := $(call stamp,spares,flow/spares.tcl eco/dump_netlist.tcl eco/netlist_patch.py flow/plan.tcl \
+  flow/padding.tcl,SPARES)
+SPARES_NETLIST = $(WORK)/results/sky130hd/huningue/metal/1_2_yosys.v
+
+$(RESULTS)/3_3_place_base.odb: $(RESULTS)/2_floorplan.odb $(PLACE_STAMP)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mv $(RESULTS)/scan_chains.txt $(RESULTS)/scan_chains_base.txt
+	mv $(RESULTS)/3_3_place_gp.odb $@
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_3_place_base.odb $(SPARES_NETLIST) $(SPARES_STAMP)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=flow/spares.tcl RUN_LOG_NAME_STEM=3_3_place_spares
+	test -f $@
+
+$(SPARES_NETLIST): $(RTL) eco/rtl.patch $(SYNTH_STAMP) $(VIEWS)
+	$(MAKE) --no-print-directory eco-synth ECO_VARIANT=metal
+endif
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

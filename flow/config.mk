@@ -64,6 +64,11 @@ export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 # The placement improver ignores the control region
 export ENABLE_DPO = 0
 
+# SPARES
+# Flow variant spares adds spare cells after global placement (flow/spares.tcl). It places them for
+# the revised revision's change, which it finds against the revised netlist of ECO variant metal.
+export HUNINGUE_REVISED_NETLIST = $(WORK_HOME)/results/sky130hd/huningue/metal/1_2_yosys.v
+
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLEW_MARGIN = 10

@@ -3,8 +3,8 @@
 # REVISED REVISION
 # The ECO runs in flow variant eco, beside the base revision's variants. ECO_BASE_VARIANT names the
 # variant whose routed database it patches.
-ECO_VARIANT = eco
-ECO_BASE_VARIANT ?= base
+ECO_VARIANT ?= eco
+ECO_BASE_VARIANT ?= $(FLOW_VARIANT)
 ECO_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_VARIANT)
 ECO_BASE_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_BASE_VARIANT)
 # The thread count goes to the flow's own make only. Given on this make's command line, NUM_CORES
@@ -37,6 +37,7 @@ ECO_BASE_FILES = $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc
 $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_RESULTS)/scan_chains.txt: $(ECO_BASE_RESULTS)/6_final.odb
 	test -f $@
 
+ifneq ($(ECO_VARIANT),metal)
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_FILES) eco/layout.tcl eco/netlist_patch.py \
     eco/repair.tcl eco/route.tcl flow/padding.tcl flow/plan.tcl
 	rm -f $@ $(ECO_RESULTS)/6_final.gds
@@ -54,6 +55,32 @@ $(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_eco2.odb eco/antenna.tcl eco
 	rm -f $@
 	$(call eco_stage,eco/antenna.tcl,5_3_eco_antenna)
 	test -f $@
+
+else
+# METAL-ONLY ECO
+# In variant metal the patch takes spare cells of the base database (flow variant spares): no cell
+# is added, moved, removed or resized, and only changed nets are routed again. eco/metal_timing.tcl
+# hands a read net's patch loads to the spare buffer beside its driver where the net misses a
+# limit, and eco/metal_antenna.tcl joins spare diodes to nets over the antenna rule.
+$(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_FILES) eco/metal.tcl eco/dump_netlist.tcl \
+    eco/netlist_patch.py eco/repair.tcl eco/route.tcl flow/padding.tcl flow/plan.tcl
+	rm -f $@ $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(call eco_stage,eco/metal.tcl,5_3_eco_layout)
+	test -f $@
+
+$(ECO_RESULTS)/5_3_eco2.odb: $(ECO_RESULTS)/5_3_eco.odb eco/metal_timing.tcl eco/repair.tcl eco/route.tcl flow/extract.tcl
+	rm -f $@
+	$(call eco_stage,flow/extract.tcl,5_3_eco_extract) EXTRACT_ODB=5_3_eco.odb
+	$(call eco_stage,eco/metal_timing.tcl,5_3_eco_timing)
+	test -f $@
+
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_eco2.odb eco/metal_antenna.tcl eco/route.tcl flow/net_names.tcl \
+    flow/extract.tcl
+	rm -f $@
+	$(call eco_stage,eco/metal_antenna.tcl,5_3_eco_antenna)
+	test -f $@
+endif
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_3_fillcell.odb
 	rm -f $@

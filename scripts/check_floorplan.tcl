@@ -98,6 +98,22 @@ result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}
 # PLACED DATABASE
 set block [open_block $placed_odb]
 set core [$block getCoreArea]
+
+# SPARE CELLS
+# Spares are made after global placement, so their area joins the floorplan's utilization here.
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr spare_count
+}
+if {$spare_count} {
+  set with_spares [expr {100.0 * ($used + $spare_area) / $core_area}]
+  result [expr {abs($with_spares - $utilization_target) <= $utilization_tolerance}] utilization/spares \
+    [format "%.2f%% with %d spare cells (%.0f um2)" $with_spares $spare_count $spare_area]
+}
 set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 

@@ -1,0 +1,112 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_3_eco2.odb 5_1_grt.sdc
+source flow/padding.tcl
+source eco/route.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set eco_dir $::env(OBJECTS_DIR)/eco
+
+# DIODES
+# A gate that check_antennas reports over the rule gets the nearest free spare diode on its net,
+# and the net is routed again. No cell is added or moved. Nets that reach an SRAM input are
+# reported and left as the base revision has them, as in the placed ECO.
+proc metal_macro_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+
+proc metal_diodes {round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log
+  if {[check_antennas -report_file $report] == 0} { return 0 }
+  set pins {}
+  set net ""
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net: (.*)$} $line -> name]} {
+      set net [$block findNet [string trim $name]]
+      set pin ""
+      if {$net ne "NULL" && [metal_macro_input $net]} {
+        utl::warn FLW 941 "Metal ECO antenna round $round: [$net getName] reaches an SRAM input and gets no diode."
+        set net ""
+      }
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {$net eq ""} {
+    } elseif {[string match *(VIOLATED)* $line]} {
+      if {$net eq "NULL" || $pin eq ""} {
+        utl::error FLW 942 "Metal ECO antenna round $round: violation without a net or pin in $report."
+      }
+      lappend pins [list $net $pin]
+    }
+  }
+  close $in
+  set pins [lsort -unique $pins]
+  if {![llength $pins]} { return 0 }
+
+  global_route -start_incremental
+  set nets [dict create]
+  foreach item $pins {
+    lassign $item net pin
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach inst [$block getInsts] {
+      if {![string match spare_diode_* [$inst getName]] || [[$inst findITerm DIODE] getNet] ne "NULL"} continue
+      lassign [$inst getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    if {![llength $best]} {
+      utl::error FLW 943 "Metal ECO antenna round $round: no free spare diode for $pin."
+    }
+    lassign $best distance diode
+    $diode setDoNotTouch 0
+    [$diode findITerm DIODE] connect $net
+    $diode setDoNotTouch 1
+    utl::info FLW 944 "Metal ECO antenna round $round: [$diode getName] joins [$net getName] at $pin, [format %.1f [expr {$distance / double($dbu)}]] um away."
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  return [dict size $nets]
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_antenna_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+for {set round 1} {$round <= 3} {incr round} {
+  if {[metal_diodes $round] == 0} break
+  eco_detailed_route $route_args
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 940 "Metal ECO antenna round $round: the design has unrouted nets after detailed routing."
+  }
+}
+utl::info FLW 939 "Metal ECO antennas: [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log] nets over the rule."
+
+global_connect
+check_placement
+source flow/net_names.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+# The database is saved, so extraction may now reorder its wires.
+set ::env(EXTRACT_ODB) 5_3_fillcell.odb
+source flow/extract.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/5_3_fillcell_$corner.spef
+}
+set slacks [list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max] \
+              [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+utl::info FLW 975 [format "ECO after routing: setup WNS %.3f ns at slow, %.3f ns at fast; hold WNS %.3f ns at slow, %.3f ns at fast; slew %d and capacitance %d pins over their limits." \
+  {*}$slacks [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# A layout that misses setup or hold is not passed on to the final steps.
+if {[tcl::mathfunc::min {*}$slacks] < 0} {
+  file delete $::env(RESULTS_DIR)/5_3_fillcell.odb
+  utl::error FLW 977 "ECO after routing: setup or hold is missed."
+}

@@ -1,0 +1,101 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_3_eco.odb 5_1_grt.sdc
+source flow/padding.tcl
+source eco/repair.tcl
+source eco/route.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_dir $::env(OBJECTS_DIR)/eco
+
+# PARASITICS
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/5_3_eco_$corner.spef
+}
+
+proc metal_timing_report {label} {
+  utl::info FLW 956 [format "Metal ECO timing %s: setup WNS %.3f ns at slow, %.3f ns at fast; hold WNS %.3f ns at slow, %.3f ns at fast; slew %d and capacitance %d pins over their limits." \
+    $label [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max] \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# PATCHED PATHS
+set patched {}
+set in [open $eco_dir/patch_cells.txt]
+while {[gets $in name] >= 0} {
+  lappend patched [$block findInst $name]
+}
+close $in
+set patched_pins {}
+foreach inst $patched {
+  lappend patched_pins {*}[get_pins -of_objects [get_cells [$inst getName]]]
+}
+report_checks -through $patched_pins -path_delay max -corner slow -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3
+report_checks -through $patched_pins -path_delay min -corner fast -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3
+metal_timing_report "after routing"
+
+# READ NETS OVER THEIR LIMITS
+# A net that the patch reads and that misses its slew or capacitance limit hands the patch's loads
+# to the spare buffer that stands beside its driver. Nothing is sized and no cell is added.
+set patch_cells [dict create]
+foreach inst $patched { dict set patch_cells $inst 1 }
+set handed 0
+set touched [dict create]
+global_route -start_incremental
+foreach net [dict keys [patch_violating_nets]] {
+  if {[$net getSigType] eq "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $patch_cells [$driver getInst]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $patch_cells [$iterm getInst]]} { lappend loads $iterm }
+  }
+  if {![llength $loads]} continue
+  lassign [$driver getAvgXY] found dx dy
+  set best {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_buf_* [$inst getName]] || [[$inst findITerm X] getNet] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  if {![llength $best]} {
+    utl::error FLW 957 "Metal ECO timing: no free spare buffer for [$net getName]."
+  }
+  lassign $best distance buffer
+  $buffer setDoNotTouch 0
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    [$input getNet] setDoNotTouch 0
+    dict set touched [[$input getNet] getName] 1
+    $input disconnect
+  }
+  $input connect $net
+  set output [odb::dbNet_create $block [$buffer getName]_x]
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setDoNotTouch 1
+  dict set touched [$net getName] 1
+  dict set touched [$output getName] 1
+  incr handed
+  utl::info FLW 958 "Metal ECO timing: [$net getName] misses its limit; [llength $loads] patch loads moved behind [$buffer getName], [format %.1f [expr {$distance / double($dbu)}]] um from the driver."
+}
+if {$handed} {
+  set rerouted [patch_unroute $touched]
+  global_route -end_incremental
+  eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_timing_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 959 "Metal ECO timing: the design has unrouted nets after detailed routing."
+  }
+} else {
+  global_route -end_incremental
+  utl::info FLW 949 "Metal ECO timing: no net that the patch reads misses its limits."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco2.odb
