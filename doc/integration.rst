@@ -261,6 +261,23 @@ The clock insertion and slack figures above are the base revision's. On the revi
 
 Its hand-off views were compared with the base revision's: the LEF is the same, the pin order differs only in the comment line that names the database, and the SDC of each mode differs only in the register whose clock pin the port budgets are measured from (``reorder/beat_data[22]`` against ``reorder/beat_data[0]``), since that register is the one nearest the tree's mean arrival and the new sinks move the mean. The budgets' values are the same.
 
+Release 1.1: spare cells and the metal-only revision
+----------------------------------------------------
+
+Release 1.1 gives the base revision spare cells, so that the revised revision, or a later fix, can be made in metal and via layers only once the base masks are made. The outline, pins, pin order, power grid and port budgets are those of release 1.0. The revised revision of release 1.1 adds, moves, removes and resizes no cell: its new gates and registers are spares of the base database, rewired.
+
+Spares are named ``spare_KIND_N`` (``spare_nand2_1_12``), and their tie cells ``spare_tie_N`` with nets ``spare_tie_N_lo`` and ``spare_tie_N_hi``. Every spare gate input, and every spare diode, is on the low net of the tie cell of its 20 um bin. A spare flip-flop has its data on a low net, its reset or set on a high net, its clock on the clock net of the register before it in its chain, and its scan pins in that chain. Outputs of spare gates are open. Spare gates and tie cells are ``dont_touch``, and every spare is fixed in place. ``build/flow/results/sky130hd/huningue/spares/spares.txt`` lists each spare with its kind, place and region, and ``scripts/spare_map.py`` turns it into the table below.
+
+SPARE_MAP_TABLE
+
+A later metal-only fix works in the same way as the revised revision's ECO (``eco/metal.tcl``):
+
+- Take a free spare of the needed function near the logic that changes. A gate is free while its output has no net, a flip-flop while its data input is on a tie net. Near the change of the revised revision, each kind stands at least twice as often as the placed ECO of release 1.0 needed it.
+- Move the spare's inputs from its tie net onto the signals, and connect its output. A flip-flop keeps its clock, scan pins and output net, so the chains and the tester's chain list stay as they are; its output net takes the new loads.
+- A net that the fix reads from far away can hand its new loads to the spare ``buf_4`` that stands beside the driver of each net the revised revision reads, or to a sprinkle buffer.
+- A net over the antenna rule takes the nearest free spare diode off its tie net.
+- Route only the changed nets, with met1 to met4, and sign off with ``[frozen]`` keeping ``base_layers``.
+
 Packet order for the revised revision
 -------------------------------------
 

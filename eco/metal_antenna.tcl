@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set eco_dir $::env(OBJECTS_DIR)/eco
 
 # DIODES
-# A gate that check_antennas reports over the rule gets the nearest free spare diode on its net,
-# and the net is routed again. No cell is added or moved. Nets that reach an SRAM input are
+# A gate that check_antennas reports over the rule gets the nearest free spare diode (one still on
+# its tie net) on its net, and both nets are routed again. No cell is added or moved. Nets that reach an SRAM input are
 # reported and left as the base revision has them, as in the placed ECO.
 proc metal_macro_input {net} {
   foreach iterm [$net getITerms] {
@@ -56,7 +56,9 @@ proc metal_diodes {round} {
     lassign [$iterm getAvgXY] found x y
     set best {}
     foreach inst [$block getInsts] {
-      if {![string match spare_diode_* [$inst getName]] || [[$inst findITerm DIODE] getNet] ne "NULL"} continue
+      if {![string match spare_diode_* [$inst getName]]} continue
+      set tie [[$inst findITerm DIODE] getNet]
+      if {$tie ne "NULL" && ![string match spare_tie_* [$tie getName]]} continue
       lassign [$inst getLocation] dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
@@ -66,7 +68,15 @@ proc metal_diodes {round} {
     }
     lassign $best distance diode
     $diode setDoNotTouch 0
-    [$diode findITerm DIODE] connect $net
+    set pin_of_diode [$diode findITerm DIODE]
+    if {[$pin_of_diode getNet] ne "NULL"} {
+      set tie [$pin_of_diode getNet]
+      $tie setDoNotTouch 0
+      $pin_of_diode disconnect
+      $tie setDoNotTouch 1
+      dict set nets [$tie getName] $tie
+    }
+    $pin_of_diode connect $net
     $diode setDoNotTouch 1
     utl::info FLW 944 "Metal ECO antenna round $round: [$diode getName] joins [$net getName] at $pin, [format %.1f [expr {$distance / double($dbu)}]] um away."
     dict set nets [$net getName] $net

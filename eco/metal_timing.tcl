@@ -87,7 +87,75 @@ foreach net [dict keys [patch_violating_nets]] {
   incr handed
   utl::info FLW 958 "Metal ECO timing: [$net getName] misses its limit; [llength $loads] patch loads moved behind [$buffer getName], [format %.1f [expr {$distance / double($dbu)}]] um from the driver."
 }
-if {$handed} {
+# PATCH NETS OVER THEIR LIMITS
+# A patch cell whose own output net misses its slew or capacitance limit changes places with the
+# nearest free spare of its family and a larger drive within 40 um: the two exchange every
+# connection, so the smaller one goes back onto the tie nets of the larger.
+proc metal_drive {inst} {
+  regexp {_([0-9]+)$} [[$inst getMaster] getName] -> drive
+  return $drive
+}
+proc metal_family {inst} {
+  regsub {_[0-9]+$} [[$inst getMaster] getName] {} family
+  return $family
+}
+set swapped 0
+foreach net [dict keys [patch_violating_nets]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $patch_cells [$driver getInst]]} continue
+  set small [$driver getInst]
+  lassign [$small getLocation] sx sy
+  set best {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [metal_family $inst] ne [metal_family $small]} continue
+    if {[metal_drive $inst] <= [metal_drive $small] || [dict exists $patch_cells $inst]} continue
+    set output_used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { set output_used 1 }
+    }
+    if {$output_used} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$distance > 40 * $dbu} continue
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  if {![llength $best]} {
+    utl::warn FLW 948 "Metal ECO timing: [$net getName] misses its limit and [$small getName] has no larger free spare within 40 um."
+    continue
+  }
+  lassign $best distance large
+  $small setDoNotTouch 0
+  $large setDoNotTouch 0
+  foreach iterm [$small getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set other [$large findITerm $pin]
+    set small_net [$iterm getNet]
+    set large_net [$other getNet]
+    foreach item [list $iterm $other] {
+      if {[$item getNet] ne "NULL"} {
+        [$item getNet] setDoNotTouch 0
+        dict set touched [[$item getNet] getName] 1
+        $item disconnect
+      }
+    }
+    if {$large_net ne "NULL"} { $iterm connect $large_net }
+    if {$small_net ne "NULL"} { $other connect $small_net }
+  }
+  $small setDoNotTouch 1
+  $large setDoNotTouch 1
+  dict unset patch_cells $small
+  dict set patch_cells $large 1
+  incr swapped
+  utl::info FLW 947 "Metal ECO timing: [$net getName] misses its limit; [$small getName] hands its connections to [$large getName], [format %.1f [expr {$distance / double($dbu)}]] um away."
+}
+if {$swapped} {
+  set out [open $eco_dir/patch_cells.txt w]
+  foreach inst [dict keys $patch_cells] { puts $out [$inst getName] }
+  close $out
+}
+
+if {$handed || $swapped} {
   set rerouted [patch_unroute $touched]
   global_route -end_incremental
   eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_timing_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
@@ -96,6 +164,6 @@ if {$handed} {
   }
 } else {
   global_route -end_incremental
-  utl::info FLW 949 "Metal ECO timing: no net that the patch reads misses its limits."
+  utl::info FLW 949 "Metal ECO timing: no net that the patch reads or drives misses its limits."
 }
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco2.odb
