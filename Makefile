@@ -75,7 +75,8 @@ PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/control_region.tcl 
   flow/detail_place.tcl flow/padding.tcl,PLACEMENT)
 CTS_STAMP := $(call stamp,cts,flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl,CLOCK TREE)
 ROUTE_STAMP := $(call stamp,route,flow/global_route.tcl flow/antenna.tcl flow/padding.tcl,ROUTING)
-ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/eco_antenna.tcl flow/extract.tcl flow/net_names.tcl flow/padding.tcl,ECO)
+ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/eco_antenna.tcl flow/extract.tcl flow/net_names.tcl flow/padding.tcl \
+  $(if $(filter spares,$(FLOW_VARIANT)),flow/unfill.tcl),ECO)
 FINAL_STAMP := $(call stamp,final,,FINISH)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_STAMP) $(VIEWS)
@@ -140,7 +141,19 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_3_eco2_extract EXTRACT_ODB=5_3_eco.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco2 ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_3_eco2.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_3_eco_antenna
+	$(SLEW_ROUND)
 	test -f $@
+
+# In flow variant spares the antenna rounds left two long nets with 18 and 21 diodes over their
+# slew limit (1.058 ns against 1.0, driven by buf_16), so the repair pass runs once more on the
+# filled database without its filler, and the antenna rounds and filler follow again.
+ifeq ($(FLOW_VARIANT),spares)
+define SLEW_ROUND
+$(ORFS) run RUN_SCRIPT=flow/unfill.tcl RUN_LOG_NAME_STEM=5_3_unfill
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco3 ECO_INPUT=5_3_unfill.odb ECO_OUTPUT=5_3_eco2.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_3_eco_antenna2
+endef
+endif
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc
