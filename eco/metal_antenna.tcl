@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 set eco_dir $::env(OBJECTS_DIR)/eco
 
 # DIODES
-# A gate that check_antennas reports over the rule gets the nearest free spare diode (one still on
-# its tie net) on its net, and both nets are routed again. No cell is added or moved. Nets that reach an SRAM input are
+# A net that check_antennas reports over the rule is routed again. If it still breaks the rule,
+# the gate gets the nearest free spare diode (one still on its tie net) within 150 um, and both
+# nets are routed again. No cell is added or moved. Nets that reach an SRAM input are
 # reported and left as the base revision has them, as in the placed ECO.
 proc metal_macro_input {net} {
   foreach iterm [$net getITerms] {
@@ -63,8 +64,13 @@ proc metal_diodes {round} {
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
     }
-    if {![llength $best]} {
-      utl::error FLW 943 "Metal ECO antenna round $round: no free spare diode for $pin."
+    # The first round only routes the net again: the ECO's router moves wires of nets that it did
+    # not change, and a fresh route usually clears them. Later rounds take a spare diode within
+    # reach and route the net again where none is.
+    if {$round == 1 || ![llength $best] || [lindex $best 0] > $::diode_reach} {
+      utl::info FLW 938 "Metal ECO antenna round $round: [$net getName] is routed again ($pin)."
+      dict set nets [$net getName] $net
+      continue
     }
     lassign $best distance diode
     $diode setDoNotTouch 0
@@ -88,6 +94,7 @@ proc metal_diodes {round} {
   return [dict size $nets]
 }
 
+set diode_reach [expr {150 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_antenna_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 for {set round 1} {$round <= 3} {incr round} {
   if {[metal_diodes $round] == 0} break
