@@ -147,3 +147,48 @@ The rules of the revised revision were reviewed after netlist freeze in the same
      - case ``eco_order``: A at K = 8, P = 4 in bank 0, B's 64 steps and then C's 24 steps from start step 8, both for bank 1, B's configuration (K = 16, P = 4, bank 1) and 2 tiles, then D's 40 steps for bank 0 and E's 300 steps on both banks, D's configuration (K = 10, P = 4, bank 0) and 2 tiles. B runs with C's steps 8 to 31, E's header waits for the empty block, and D runs with E's steps 0 to 39, as in the model.
 
 The review also asked whether the bank compare adds gate levels to the header take that reaches the activation SRAMs' ``csb0`` pins and the row-ready next state. ``make header-paths`` reads the worst setup path into each of those pins at ss in func mode on both revisions' final databases with the flow's SPEF. On run route-4 and its ECO (eco-5, the revised revision's sign-off run) the six ``csb0`` paths keep their number of cells (20 to 25) and lose 0.26 to 0.27 ns of slack, the worst at 3.042 ns against 3.308 ns; the five row-ready paths keep their cells and their slack within 0.01 ns (worst 1.764 ns against 1.755 ns). The first ECO of route-4 (eco-4) read the same within 0.012 ns. The compare therefore adds no gate level to these paths; the slack it costs sits in the load of the header-take nets and does not matter at 75 MHz. On the ECO of route-3's unrepaired database (eco-trial-2) the reading was the same within 0.02 ns, with one cell more on row 0's path.
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (spare cells in the base revision, and the revised revision as a metal-only ECO on it) was read once for faults at limits, errors and budgets before the work started. Each finding below was folded into the plan, and the last column names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - S1
+     - ``make -j 2 signoff`` races: the revised layout's own checks ran ``make eco-rtl``, which deletes and copies ``build/eco/rtl`` again while the revised level's sign-off reads it. Release 1.0's rebuild passed only because the copy was quick and identical.
+     - Each level's own checks follow that level's sign-off, and the revised RTL is copied once, before the ECO's synthesis.
+     - ``mk/signoff.mk`` (commit 0ac1fae); release 1.0 is rebuilt at its own commit with ``make -k -j 1 signoff`` (README)
+   * - S2
+     - Spares made at synthesis or floorplan are lost: the floorplan removes logic that drives nothing, and timing-driven global placement removes buffers.
+     - ``flow/spares.tcl`` makes them after the flow's global placement, in a step of its own, and sets ``dont_touch`` on every spare but the flip-flops, which the clock tree builder refuses as ``dont_touch``.
+     - run spares-1: all 812 spares on the final database, 45 spare flip-flops clocked by the tree and in the chains (scan shift simulation, 8 chains of 858), sign-off passes without an entry for them (runs/spares.rst)
+   * - S3
+     - The revised logic reads twelve ``head_data`` bits on long buffered nets. In eco-4 one load 80 um from a ``nand2_8`` driver broke the 1.0 ns slew limit, and eco-5 cured it with a new buffer, which a metal-only ECO cannot add.
+     - A spare ``buf_4`` stands beside the driver of every net that the patch reads. The metal ECO's timing step hands the patch's loads of a net over its limit to that buffer.
+     - run spares-1: the 60 read buffers stand at most 12.8 um from their drivers; in run metal-1 no read net missed its slew limit after the metal ECO, so none was needed (runs/metal.rst)
+   * - S4
+     - The floorplan check allows only buffers, inverters, tie cells, taps, fill, decap and diodes in the SRAM channels and nothing in the halos, so spares placed on a plain grid would fail it.
+     - Spare logic is placed at the patch's places in the control region, beside logic cells for the sprinkle, and beside registers of its chain for the spare flip-flops. Starts inside a macro or its halo move out before legalisation.
+     - the floorplan check on spares-1's placed and final databases: 0 cells in the halos, 0 logic cells in the 11 channels
+   * - S5
+     - ``bank_idle`` resets to 2'b10, so one new register needs a flip-flop with set.
+     - The spares hold ``sdfstp_1`` as well as ``sdfrtp_1``, near the change and in every chain.
+     - run metal-1: ``bank_idle[1]`` took an ``sdfstp_1`` spare 32.6 um from its place, the other two registers ``sdfrtp_1`` spares (runs/metal.rst)
+   * - S6
+     - A name that matches nothing fails the sign-off, so release 1.0's ``patch_lockup_*`` latch entry and frozen exceptions cannot stand in the metal ECO's configuration.
+     - What differs between the two ECOs is in ``signoff/huningue_eco_eco.toml`` and ``signoff/huningue_eco_metal.toml``, which the revised level includes by its variant.
+     - ``signoff validate`` and ``--only lock,design`` with ``-D variant=metal -D base=spares``; the metal ECO's partial sign-off (runs/metal.rst)
+   * - S7
+     - met5 carries power only, so a long met4 wire into a small gate cannot jump higher, and a metal-only ECO cannot add a diode.
+     - Spare diodes stand near the change and in every sprinkle cluster, tied low. The metal ECO's antenna step joins the nearest free one to a net over the rule.
+     - run metal-1: not covered. The ECO's router broke the rule on 22 nets that the patch does not change, most of them far from every spare diode (runs/metal.rst); the item is open
+   * - S8
+     - ``--release`` refuses any open item, so a release with an item still open cannot be made with ``make release``.
+     - Release 1.1 becomes the default build only when both of its levels give SIGNOFF PASS; otherwise it ships as a variant from its recorded runs and release 1.0 stays the default.
+     - README, release record

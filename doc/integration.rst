@@ -264,11 +264,285 @@ Its hand-off views were compared with the base revision's: the LEF is the same, 
 Release 1.1: spare cells and the metal-only revision
 ----------------------------------------------------
 
-Release 1.1 gives the base revision spare cells, so that the revised revision, or a later fix, can be made in metal and via layers only once the base masks are made. The outline, pins, pin order, power grid and port budgets are those of release 1.0. The revised revision of release 1.1 adds, moves, removes and resizes no cell: its new gates and registers are spares of the base database, rewired.
+Release 1.1 gives the base revision spare cells, so that the revised revision, or a later fix, can be made in metal and via layers only once the base masks are made. The outline, pins, pin order, power grid and port budgets are those of release 1.0. The revised revision of release 1.1 adds, moves, removes and resizes no cell: its new gates and registers are spares of the base database, rewired. Release 1.1 is not released yet. Its base revision is signed off (run spares-1), but its revised revision still breaks the antenna rule where the ECO's router moved other nets, so the chip should keep using release 1.0's views until release 1.1 is released. The hand-off views of release 1.1 have not been written.
 
 Spares are named ``spare_KIND_N`` (``spare_nand2_1_12``), and their tie cells ``spare_tie_N`` with nets ``spare_tie_N_lo`` and ``spare_tie_N_hi``. Every spare gate input, and every spare diode, is on the low net of the tie cell of its 20 um bin. A spare flip-flop has its data on a low net, its reset or set on a high net, its clock on the clock net of the register before it in its chain, and its scan pins in that chain. Outputs of spare gates are open. Spare gates and tie cells are ``dont_touch``, and every spare is fixed in place. ``build/flow/results/sky130hd/huningue/spares/spares.txt`` lists each spare with its kind, place and region, and ``scripts/spare_map.py`` turns it into the table below.
 
-SPARE_MAP_TABLE
+The table counts the spares of run spares-1 by cell and region, written by ``scripts/spare_map.py`` from its ``spares.txt``. The column of spares used is run metal-1's, the metal-only ECO that is not yet signed off: 130 gates and registers and the spare diodes that its antenna step joined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - control region
+     - beside read-net drivers
+     - rest of the core
+     - used by the ECO
+     - left
+   * - ``a21o_1``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``a21oi_1``
+     - 12
+     - 0
+     - 19
+     - 5
+     - 26
+   * - ``a21oi_2``
+     - 10
+     - 0
+     - 0
+     - 4
+     - 6
+   * - ``a22oi_1``
+     - 2
+     - 0
+     - 19
+     - 1
+     - 20
+   * - ``a31oi_1``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``and2_1``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``buf_2``
+     - 6
+     - 0
+     - 19
+     - 0
+     - 25
+   * - ``buf_4``
+     - 0
+     - 60
+     - 0
+     - 0
+     - 60
+   * - ``buf_6``
+     - 2
+     - 0
+     - 19
+     - 0
+     - 21
+   * - ``buf_8``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``clkbuf_4``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``clkbuf_8``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``conb_1``
+     - 70
+     - 0
+     - 84
+     - 0
+     - 154
+   * - ``diode_2``
+     - 12
+     - 0
+     - 19
+     - 11
+     - 20
+   * - ``inv_1``
+     - 36
+     - 0
+     - 19
+     - 18
+     - 37
+   * - ``inv_2``
+     - 4
+     - 0
+     - 19
+     - 1
+     - 22
+   * - ``inv_4``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``inv_8``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``mux2_1``
+     - 4
+     - 0
+     - 19
+     - 0
+     - 23
+   * - ``mux2i_1``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``nand2_1``
+     - 90
+     - 0
+     - 19
+     - 44
+     - 65
+   * - ``nand2_2``
+     - 4
+     - 0
+     - 0
+     - 2
+     - 2
+   * - ``nand3_1``
+     - 26
+     - 0
+     - 19
+     - 13
+     - 32
+   * - ``nand3b_1``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``nand4_1``
+     - 8
+     - 0
+     - 0
+     - 4
+     - 4
+   * - ``nor2_1``
+     - 32
+     - 0
+     - 19
+     - 16
+     - 35
+   * - ``nor2_2``
+     - 4
+     - 0
+     - 0
+     - 2
+     - 2
+   * - ``nor2_8``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``nor3_2``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``nor3_4``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``o211ai_1``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``o21a_1``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``o21ai_0``
+     - 8
+     - 0
+     - 19
+     - 4
+     - 23
+   * - ``o21bai_2``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``o21bai_4``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``o31ai_1``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``o31ai_2``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``or2_1``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``or2_2``
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``sdfrtp_1``
+     - 6
+     - 0
+     - 24
+     - 2
+     - 28
+   * - ``sdfstp_1``
+     - 2
+     - 0
+     - 13
+     - 1
+     - 14
+   * - ``xnor2_1``
+     - 2
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``xor2_1``
+     - 2
+     - 0
+     - 19
+     - 1
+     - 20
+   * - all
+     - 384
+     - 60
+     - 368
+     - 141
+     - 671
 
 A later metal-only fix works in the same way as the revised revision's ECO (``eco/metal.tcl``):
 

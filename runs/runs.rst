@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2) and revision.rst (eco-trial, eco-trial-2, eco-4, eco-5).
+Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2), revision.rst (eco-trial, eco-trial-2, eco-4, eco-5), spares.rst (spares-1, release 1.1's base revision) and metal.rst (metaltest, metal-1).
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +266,33 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 0 (DRC deck), LVS clean
      - 554,721 (sign-off's cell area)
      - SIGNOFF PASS (recorded); 136 cells added, 0 moved, 0 resized, 60 removed (sign-off's count); 0 slew and 0 capacitance pins over; record revision.rst
+   * - spares-1
+     - 47febb5, extra repair pass 79b2ec5, sign-off at 79b2ec5
+     - GDS, own checks, sign-off of release 1.1's base revision
+     - +0.499
+     - 0
+     - +0.101
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 560,640 (sign-off's cell area)
+     - SIGNOFF PASS (recorded in runs/signoff_spares.csv); 812 spare cells; started from route-4's global placement; record spares.rst
+   * - metaltest
+     - 47febb5 on spares-1's routed database before its repair round
+     - metal ECO trial, antenna step
+     - +0.466 (ECO timing step)
+     -
+     - +0.096
+     -
+     -
+     -
+     - trial of the metal ECO scripts; no free spare diode (all tied low), fixed in ad9c2b2; record metal.rst
+   * - metal-1
+     - ad9c2b2 (first antenna step), a18cd13 (second antenna step)
+     - GDS, partial sign-off of release 1.1's revised revision
+     - +0.497 (ECO timing step)
+     - 0
+     - +0.101
+     - 0
+     - not run
+     - no cell added, moved, removed or resized
+     - not signed off: antenna rule broken on 13 nets that the ECO router moved; frozen (base_layers) passes with 0 cells added, moved, removed or resized; record metal.rst

@@ -7,16 +7,41 @@ Huningue-SSA is the sparse INT8 systolic array of the camera inference chip: one
 
 Final database of run route-4, the base revision's sign-off run (`make picture PICTURE_STAGE=6_final`): the activation SRAMs in the west, the weight band in the north, the array in blue, the drain in green, reorder and the result port in purple, the control region in red and orange. The buffers and tie cells beside every SRAM pin show in orange along the macro edges.
 
-The block ships in two revisions. The base revision is the frozen RTL through the whole flow. The revised revision adds the weight banks that let the next layer's weights load while the array runs, as an RTL patch (eco/rtl.patch) and a scripted ECO on the base revision's final database (make eco-layout).
+The block ships in two revisions. The base revision is the frozen RTL through the whole flow. The revised revision adds the weight banks that let the next layer's weights load while the array runs, as an RTL patch (eco/rtl.patch) and a scripted ECO on the base revision's final database.
 
-Both revisions are **signed off**. The base revision: `signoff run signoff/huningue.toml --record` gives SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels and faults not applicable, record written) on run route-4, a `make signoff` in a clean checkout with an empty build folder (commit 598aa4e, restarted at 807190b before the repair round; see runs/route4.rst), and the project's own checks pass on the same database. The revised revision: `signoff run signoff/huningue_eco.toml --record` gives SIGNOFF PASS (29 checks pass; lock, rebuilt, levels and faults not applicable, record written) on run eco-5, the ECO of route-4's signed-off database in the same checkout (commit 295a6d1, which reran the ECO's timing, antenna and finish steps on the patched database of the make's own ECO, eco-4; sign-off at commit 752b532), and the project's own checks pass on it (runs/revision.rst). Both levels are **released**: `signoff run --release` on each gives SIGNOFF PASS at commit 34718d4, the release commit (base 29 checks pass, revised 30; runs/release.rst).
+Releases
+--------
+
+Release 1.0 is the default build and the signed-off, released design: both levels give SIGNOFF PASS with `--release` at commit 34718d4 (tag release-1.0, runs/release.rst). Its revised revision is a placed ECO (`make eco-layout`) that adds and removes cells.
+
+Release 1.1 gives the base revision spare cells, so that the revised revision can be made as a metal-only ECO once the base masks exist, and is built beside release 1.0 as flow variants `spares` (base revision) and `metal` (revised revision). It is **not released and not the default**: its base revision is signed off (run spares-1, SIGNOFF PASS with `--record`, 29 checks pass with the lock), but its revised revision is not (run metal-1, see below and runs/metal.rst). Release 1.0 therefore stays the default build, and `make signoff` still builds it.
+
+| | release 1.0 base | release 1.0 revised | release 1.1 base | release 1.1 revised |
+|---|---|---|---|---|
+| run | route-4 | eco-5 (placed ECO) | spares-1 | metal-1 (metal-only ECO) |
+| verdict | SIGNOFF PASS, released | SIGNOFF PASS, released | SIGNOFF PASS, recorded | not signed off: antenna (13 nets), partial sign-off |
+| setup WNS func ss / tt / ff (ns) | +0.728 / +2.732 / +3.255 | +0.730 / +2.727 / +3.251 | +0.499 / +2.565 / +3.166 | +0.501 / +2.681 / +3.256 |
+| hold WNS ss / tt / ff (ns) | +0.466 / +0.218 / +0.096 | +0.466 / +0.219 / +0.096 | +0.506 / +0.218 / +0.101 | +0.505 / +0.218 / +0.101 |
+| shift setup ss / tt / ff (ns) | +4.705 / +7.162 / +8.196 | +4.705 / +7.162 / +8.196 | +4.939 / +7.280 / +8.252 | |
+| cells placed, cell area | 75,240, 554,190 um2 | +136 added, 60 removed | 76,194 (812 spares), 560,640 um2 | 0 added, moved, removed or resized |
+| ECO | | 136 added, 0 moved, 0 resized, 60 removed, 379 nets rerouted | | 0 added, 0 moved, 0 resized, 0 removed (frozen base_layers passes); 130 spares used, 699 nets rerouted |
+| power at tt, IR drop | 191.0 mW, 0.059% | 191.1 mW, 0.059% | 191.4 mW, 0.059% | |
+| DRC, LVS | clean | clean | clean | not run |
+| commit | 34718d4 | 34718d4 | a18cd13 (record) | a18cd13 |
+
+![release 1.1 base revision](runs/6_final_spares.png)
+
+Final database of run spares-1, release 1.1's base revision: the 812 spare cells are the black squares, dense in the control region where the revised revision changes the logic, in 19 clusters over the array and beside registers of every scan chain.
+
+Release 1.0: targets and results, base revision
+-----------------------------------------------
+
+Both revisions of release 1.0 are **signed off**. The base revision: `signoff run signoff/huningue.toml --record` gives SIGNOFF PASS (28 checks pass; lock, frozen, rebuilt, levels and faults not applicable, record written) on run route-4, a `make signoff` in a clean checkout with an empty build folder (commit 598aa4e, restarted at 807190b before the repair round; see runs/route4.rst), and the project's own checks pass on the same database. The revised revision: `signoff run signoff/huningue_eco.toml --record` gives SIGNOFF PASS (29 checks pass; lock, rebuilt, levels and faults not applicable, record written) on run eco-5, the ECO of route-4's signed-off database in the same checkout (commit 295a6d1, which reran the ECO's timing, antenna and finish steps on the patched database of the make's own ECO, eco-4; sign-off at commit 752b532), and the project's own checks pass on it (runs/revision.rst). Both levels are **released**: `signoff run --release` on each gives SIGNOFF PASS at commit 34718d4, the release commit (base 29 checks pass, revised 30; runs/release.rst).
 
 ![revised revision](runs/6_final_eco.png)
 
 Final database of run eco-5 (`make eco-picture`): the cells that the ECO added are the black squares, in the control region but for a lock-up latch and a diode where a new register joins a chain in the array.
 
-Targets and results, base revision
-----------------------------------
 
 Figures come from the sign-off of run route-4 (`make signoff` at the commits above; the sign-off itself at commit 74e5cf4, `signoff run signoff/huningue.toml -j 8 --record`, 47 minutes, recorded in runs/signoff.csv) unless the last column names another run. Records are in runs/ (route4.rst for route-4, route3.rst for route-3, revision.rst for the revised revision, release.rst for release 1.0).
 
@@ -43,8 +68,8 @@ Figures come from the sign-off of run route-4 (`make signoff` at the commits abo
 | utilization at floorplan | 46% | 45.91%, core 2,764 x 1,980 um (1.40 to 1, see the specification's floorplan) | met | route-4, `make check-floorplan` (71 of 71) |
 | cells (estimate 37,000) | estimate only | 63,380 synthesized, 75,240 placed | see note | route-4 sign-off |
 
-Targets and results, revised revision
--------------------------------------
+Release 1.0: targets and results, revised revision
+--------------------------------------------------
 
 Figures come from the revised level's sign-off of run eco-5, the ECO of route-4's signed-off database (`signoff run signoff/huningue_eco.toml -j 8 --record` at commit 752b532, 49 minutes, recorded in runs/signoff.csv), unless the last column names another run. Record: runs/revision.rst.
 
@@ -68,18 +93,61 @@ Figures come from the revised level's sign-off of run eco-5, the ECO of route-4'
 | header take into csb0 and row ready | no gate level that matters | csb0 paths keep their cells, lose 0.26 to 0.27 ns (worst +3.042 ns); row ready within 0.01 ns | | `make header-paths`, route-4 and eco-5 |
 | hand-off views | same LEF and pin order as the base revision | LEF identical, pin order identical but its comment line | met | eco-5, `make handoff HANDOFF_REVISION=eco` |
 
+Release 1.1: base revision with spare cells
+-------------------------------------------
+
+Figures come from the sign-off of run spares-1 (`signoff run signoff/huningue.toml -D variant=spares -j 7 --record` at commit 79b2ec5, 57 minutes, SIGNOFF PASS, 29 checks pass with the lock; its rows are in runs/signoff_spares.csv) unless the last column names another run. Record: runs/spares.rst. Every target of release 1.0 is kept.
+
+| target | limit | measured | state | run |
+|---|---|---|---|---|
+| bench, gatesim, coverage, mutants, equivalence, RTL match | as release 1.0 | 15 of 15, 24 of 24, 100% lines and 98.9% branches, 96.7% and 95%, proved | met | spares-1 sign-off |
+| throughput | 48.0 MACs/cycle | 48.0 | met | spares-1 sign-off |
+| setup, func and shift, every corner | no negative slack | worst +0.499 ns (func, ss); tt +2.565, ff +3.166; shift ss +4.939, tt +7.280, ff +8.252; TNS 0 | met | spares-1 sign-off |
+| hold, every mode and corner | no negative slack | worst +0.101 ns (ff); ss +0.506, tt +0.218 | met | spares-1 sign-off |
+| slew, capacitance, antennas, routing, grid, placement, macros | clean | pass | met | spares-1 sign-off |
+| clock-pin slew, port-register skew | 150 ps at tt, 0.5 ns | 122 ps, 0.25 ns | met | spares-1 sign-off |
+| clock insertion | at most 3.0 ns at every corner | 2.655 ns at ss (mean 2.447), 1.512 at tt, 1.040 at ff; skew 0.445 ns at ss; clock-path slew 0.214 ns at ss (SDC limit 0.25) | met | spares-1, own clock report with the sign-off's SPEF |
+| static IR drop, power | 3% per rail; power figure only | 0.059% (1.06 mV); 191.4 mW at tt | met | spares-1 sign-off |
+| DRC, LVS | clean | DRC 0 markers (density rules not judged); LVS clean with the SRAMs as black boxes | met | spares-1 sign-off |
+| die area | 5,510,000 to 5,630,000 um2 | 5,571,416 um2, release 1.0's outline | met | spares-1 sign-off |
+| spare cells | about 1% of the placed cells; at least twice each kind that eco-5 added, near the change | 812 (1.07% of 76,194 placed cells, 5,558 um2): 384 in the control region, a `buf_4` within 12.8 um of the driver of each of the 60 nets the revised logic reads, 368 elsewhere (19 clusters, 39 chain flip-flops) | met | spares-1, runs/spares.rst |
+| utilization at floorplan with the spares | about 46% | 46.02% (45.91% without) | met | spares-1, floorplan check |
+| scan | 8 chains within one register | 8 chains of 858 (45 spare flip-flops among them), 156 lock-up latches; shift simulation passes on the final database | met | spares-1, own scan shift simulation |
+
+Release 1.1: revised revision as a metal-only ECO
+-------------------------------------------------
+
+The revised revision of release 1.1 is run metal-1, the metal-only ECO (`eco/metal.tcl`) on spares-1's final database. Record: runs/metal.rst. It is **not signed off**: its antenna item is open (signoff/pending), and its full sign-off has not been run.
+
+| target | limit | measured | state | run |
+|---|---|---|---|---|
+| metal only | no cell added, moved, removed or resized | 0 added, 0 moved, 0 removed, 0 resized; `[frozen]` with ports, pins, pin order, outline, clock tree and base_layers passes (6 of 6); 699 nets rerouted | met | metal-1, partial sign-off |
+| new cells on spares | each new gate and register on a free spare of its function | 130 spares used (125 the exact cell, 5 a larger drive of the family); median 4.5 um from the ECO's own place and 8.7 um from eco-5's cell of the same name; 60 unused cells left in place; 17 pins rewired; 250 nets routed again | met | metal-1 |
+| setup and hold after the ECO's routing (flow's extraction) | no negative slack | setup +0.497 ns at slow, hold +0.101 ns at fast; slew 0, capacitance 0 | met | metal-1, ECO timing step |
+| antennas | none | 22 nets over the rule after the ECO's routing, 13 after its antenna step (check_antennas) | open | metal-1, ECO antenna step |
+| sign-off | SIGNOFF PASS | partial run (`--only` logic, layout and timing groups, 13:12 to 13:26): 17 checks pass, among them frozen, equiv, structure, crossings, slack (setup +0.501 ns at ss, hold +0.101 ns at ff), electrical, placement and routing; antenna fails on 13 nets; goals errs only because the partial run left out the bench, which measures the throughput goal; DRC, LVS, power, IR, bench and gate simulation not run | open | partial sign-off |
+
+![release 1.1 revised revision](runs/6_final_metal.png)
+
+Final database of run metal-1: the 130 spares that took the revised revision's new gates and registers are the black squares, all in the control region.
+
+The ECO's router moves wires of nets that the patch does not change, and 22 of those broke the antenna rule, most of them SRAM input nets of the weight store far from every spare diode. Routing them again, and then joining spare diodes within 150 um, left 13 nets over the rule. This is one well-founded attempt with two antenna steps; the next is to route the changed nets with every other net held (runs/metal.rst).
+
+
 The plan estimated 37,000 cells. The first synthesis gives 63,400 cells (0.42 mm2) because ABC's area script with no adder map builds carry trees for every adder, which the PE's 24-bit accumulate needs to fit the period; see runs/ for the measurement. The planned size in the specification is corrected to this count. The locked limits state 74,000 cells as the planned size, which is twice the requirement's estimate; the size check passes against it.
 
 The block is flat, so there is no hierarchy to time flat.
 
-Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
+Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), and release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass). RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
 
-Open: signoff/pending lists nothing. What is still open is how the figures were made:
+Open:
 
-- Both levels' sign-offs come from one clean checkout with an empty build folder, but not from one uninterrupted `make signoff`: the make was restarted once before the base revision's repair round at a newer commit (runs/route4.rst); the ECO's timing, antenna and finish steps ran again at commit 295a6d1 on the make's own patched database after the slew fix (eco-5, runs/revision.rst); the sign-off commands, `--record` and `--release`, were run by hand (the make's own first step was refused, since the command takes `--record` and `--release` only in separate runs, and make signoff now records; the two release runs ran side by side, where `make release` runs them one after the other); and the revised layout's own checks were run by hand as checks-eco runs them, without its step that copies the revised RTL again, because the level's sign-off was reading that copy at the time.
-- CI takes 21 to 25 minutes, not the 20 that were aimed at (1,263 s at commit 37a5f40 with nothing beside it): global placement alone takes most of it.
+- Release 1.1's revised revision (run metal-1): the antenna rule is broken on 13 nets that the ECO's router moved (signoff/pending, runs/metal.rst), and the level's full sign-off has not been run. Release 1.1 is therefore neither the default build nor released, and `make release` has not been run for it.
+- Release 1.1 was not built by one uninterrupted `make signoff` from a clean checkout: spares-1 started from route-4's global placement and its later steps, metal-1's and both sign-offs ran by hand as the Makefile runs them.
+- Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
+- CI takes 21 to 30 minutes, not the 20 that were aimed at: global placement alone takes most of it. At commit a18cd13 a clean-checkout run with an empty HOME passed in 30 minutes (1,804 s) beside the metal ECO's runs; alone at commit 37a5f40 it took 21 minutes.
 
-Known weaknesses: no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the clock report in make signoff reads global-route estimates unless it is given the SPEF of each corner (CLOCK_SPEF_slow and the others); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
+Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, not near the weight SRAMs' input nets where the metal ECO's router broke the antenna rule; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
 Using it
 --------
@@ -90,9 +158,13 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 37a5f40 (later commits change only records and this README) passed in 21 minutes (1,263 s), with no other run on the build machine; one at commit 752b532 passed in 25 minutes beside the revised level's sign-off. CI takes 21 to 25 minutes, not the 20 that were aimed at: global placement alone takes 15 minutes of it (21 with other runs beside it).
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 37a5f40 passed in 21 minutes (1,263 s) with no other run on the build machine, and one at commit a18cd13 (later commits change only records, documents and the pending list) in 30 minutes (1,804 s) beside the metal ECO's runs. CI takes 21 to 25 minutes, not the 20 that were aimed at: global placement alone takes 15 minutes of it (21 with other runs beside it).
 
 `make signoff` builds the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. At release 1.0's commit (34718d4, tag release-1.0) the revised layout's checks copied the revised RTL again while that level's sign-off could still be reading it, so release 1.0 is rebuilt from a clean checkout of that commit with `make -k -j 1 signoff`; from commit 0ac1fae on, `make -k -j 2 signoff` builds the same design without that race. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10; the ECO took 75 minutes at 4 threads (eco-4; its timing, antenna and finish steps 41 minutes in eco-5) and the revised level's sign-off 49 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
+
+Release 1.1 is built by the same targets with its variants named: `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` runs flow variant `spares` (the base flow with `flow/spares.tcl` after global placement and one more repair pass after the antenna rounds), its sign-off with `-D variant=spares`, the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`) and the revised level's sign-off with `-D variant=metal -D base=spares`, which includes `signoff/huningue_eco_metal.toml` in place of release 1.0's `signoff/huningue_eco_eco.toml`. `make release` and `make handoff` take the same two variables. Both sign-offs record into runs/signoff.csv; release 1.1's base revision was recorded once (runs/signoff_spares.csv holds those rows), and runs/signoff.csv keeps release 1.0's until release 1.1 passes on both levels. Release 1.1 was not built by one uninterrupted `make signoff`: spares-1 started from route-4's global placement, whose inputs are unchanged, and its steps and metal-1's ran by hand as the Makefile runs them (runs/spares.rst, runs/metal.rst). A clean-checkout build takes about four hours, and the revised level's antenna item must be closed first.
+
+`make critical-paths` writes the worst paths at sign-off (the five worst setup groups in func at ss, the worst hold path at ff, and the worst path of each port group in both modes) from the sign-off's SPEF, one corner per session; make signoff runs it for both levels.
 
 Other targets: `make cases` and `make eco-cases` (regenerate tests/cases from the models), `make eco-rtl` and `make eco-tests` (the revised RTL and bench in build/eco), `make eco-synth`, `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make grt` (stops before detailed routing), `make eco` (detailed routing and the repair round on the routed database), `make route`, `make final`, `make gds`, `make early`, `make picture`, `make eco-picture`. A stage of the base revision runs again only when the content of its scripts or its section of flow/config.mk changes; the ECO's steps follow the dates of their files. `signoff run signoff/huningue.toml -D variant=NAME` judges another flow variant.
 
@@ -109,7 +181,7 @@ Layout of the repository
 | tests/cases/ | stimulus and expected traces, generated by model/gen_cases.py and model/gen_eco_cases.py |
 | constraints/ | the SDC for both modes |
 | flow/ | ORFS configuration and Tcl hooks (floorplan, pins, macros, grid, scan, placement, clock tree, routing) |
-| scripts/ | the project's own checks (floorplan, scan shift, four-state reset, clock report) and the hand-off view scripts |
+| scripts/ | the project's own checks (floorplan, scan shift, four-state reset, clock report, critical paths), the hand-off view scripts and the spare-cell map |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, design review, test plan, hand-off and integration notes |
 | runs/ | run table, run records and pictures |
