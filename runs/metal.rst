@@ -95,7 +95,7 @@ There was no time left in the session for a full sign-off (about an hour), so th
     ERROR goals        3 of 4 items passed, 0 s
     SIGNOFF FAIL huningue_eco (not signed off): 17 passed; failed: antenna, goals; not run: lock, design, bench, coverage, mutants, gatesim, rtl, power, ir, drc, lvs, rebuilt, levels, faults, record
 
-``frozen`` passes with ``base_layers`` kept: the revised revision is metal-only (0 cells added, moved, removed or resized; 699 nets rerouted by the sign-off's count). ``goals`` errs only because the bench, which measures the throughput goal, was left out of this partial run. Setup at ss is +0.501 ns and hold at ff +0.101 ns, within 2 ps of spares-1. DRC, LVS, power, IR drop, the bench and gate simulation were not run on this layout, nor were the own checks. The worst paths at sign-off are in runs/critical_paths_metal.txt, from this run's SPEF.
+``frozen`` passes with ``base_layers`` kept: the revised revision is metal-only (0 cells added, moved, removed or resized; 699 nets rerouted by the sign-off's count). ``goals`` errs only because the bench, which measures the throughput goal, was left out of this partial run. Setup at ss is +0.501 ns and hold at ff +0.101 ns, within 2 ps of spares-1. DRC, LVS, power, IR drop, the bench and gate simulation were not run on this layout. The own checks were run on it afterwards as mk/signoff.mk runs them, with this run's SPEF: four-state reset XCHECK PASS on the revised RTL, SCAN SHIFT PASS (8 chains of 858, the chain list of spares-1 unchanged), CLOCK REPORT PASS (7,493 sinks; insertion 2.654, 1.512 and 1.040 ns at ss, tt and ff; skew 0.444 ns and clock-path slew 0.214 ns at ss), floorplan check 72 of 72. The worst paths at sign-off are in runs/critical_paths_metal.txt, from this run's SPEF.
 
 Cause
 -----

@@ -125,6 +125,7 @@ The revised revision of release 1.1 is run metal-1, the metal-only ECO (`eco/met
 | new cells on spares | each new gate and register on a free spare of its function | 130 spares used (125 the exact cell, 5 a larger drive of the family); median 4.5 um from the ECO's own place and 8.7 um from eco-5's cell of the same name; 60 unused cells left in place; 17 pins rewired; 250 nets routed again | met | metal-1 |
 | setup and hold after the ECO's routing (flow's extraction) | no negative slack | setup +0.497 ns at slow, hold +0.101 ns at fast; slew 0, capacitance 0 | met | metal-1, ECO timing step |
 | antennas | none | 22 nets over the rule after the ECO's routing, 13 after its antenna step (check_antennas) | open | metal-1, ECO antenna step |
+| own checks on the revised layout | as release 1.0 | four-state reset passes; scan shift 8 chains of 858; insertion 2.654 / 1.512 / 1.040 ns at ss / tt / ff, clock-path slew 0.214 ns; floorplan check 72 of 72 | met | metal-1, own checks with its partial sign-off's SPEF |
 | sign-off | SIGNOFF PASS | partial run (`--only` logic, layout and timing groups, 13:12 to 13:26): 17 checks pass, among them frozen, equiv, structure, crossings, slack (setup +0.501 ns at ss, hold +0.101 ns at ff), electrical, placement and routing; antenna fails on 13 nets; goals errs only because the partial run left out the bench, which measures the throughput goal; DRC, LVS, power, IR, bench and gate simulation not run | open | partial sign-off |
 
 ![release 1.1 revised revision](runs/6_final_metal.png)
