@@ -12,6 +12,7 @@ source flow/padding.tcl
 source flow/plan.tcl
 source eco/dump_netlist.tcl
 source eco/route.tcl
+source eco/held_route.tcl
 source eco/repair.tcl
 set_propagated_clock [all_clocks]
 
@@ -186,9 +187,10 @@ set out [open $eco_dir/patch_cells.txt w]
 foreach inst $patched { puts $out [$inst getName] }
 close $out
 set rerouted [patch_unroute $touched]
-global_route -end_incremental
+eco_global_route_end
 utl::info FLW 954 "Metal ECO: $rerouted nets to route again."
-eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_layout_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_patched.odb
+eco_held_route [list -or_seed $::env(OR_SEED) -verbose 1] $eco_dir/held_layout
 if {![design_is_routed -verbose]} {
   utl::error FLW 955 "Metal ECO: the design has unrouted nets after detailed routing."
 }

@@ -3,6 +3,7 @@ erase_non_stage_variables route
 load_design 5_3_eco2.odb 5_1_grt.sdc
 source flow/padding.tcl
 source eco/route.tcl
+source eco/held_route.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set eco_dir $::env(OBJECTS_DIR)/eco
@@ -90,15 +91,15 @@ proc metal_diodes {round} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental
+  eco_global_route_end
   return [dict size $nets]
 }
 
 set diode_reach [expr {150 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_antenna_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+set route_args [list -or_seed $::env(OR_SEED) -verbose 1]
 for {set round 1} {$round <= 3} {incr round} {
   if {[metal_diodes $round] == 0} break
-  eco_detailed_route $route_args
+  eco_held_route $route_args $eco_dir/held_antenna_$round
   if {![design_is_routed -verbose]} {
     utl::error FLW 940 "Metal ECO antenna round $round: the design has unrouted nets after detailed routing."
   }

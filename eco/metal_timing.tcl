@@ -4,6 +4,7 @@ load_design 5_3_eco.odb 5_1_grt.sdc
 source flow/padding.tcl
 source eco/repair.tcl
 source eco/route.tcl
+source eco/held_route.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -157,13 +158,13 @@ if {$swapped} {
 
 if {$handed || $swapped} {
   set rerouted [patch_unroute $touched]
-  global_route -end_incremental
-  eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_timing_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+  eco_global_route_end
+  eco_held_route [list -or_seed $::env(OR_SEED) -verbose 1] $eco_dir/held_timing
   if {![design_is_routed -verbose]} {
     utl::error FLW 959 "Metal ECO timing: the design has unrouted nets after detailed routing."
   }
 } else {
-  global_route -end_incremental
+  eco_global_route_end
   utl::info FLW 949 "Metal ECO timing: no net that the patch reads or drives misses its limits."
 }
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco2.odb

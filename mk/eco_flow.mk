@@ -61,22 +61,25 @@ else
 # In variant metal the patch takes spare cells of the base database (flow variant spares): no cell
 # is added, moved, removed or resized, and only changed nets are routed again. eco/metal_timing.tcl
 # hands a read net's patch loads to the spare buffer beside its driver where the net misses a
-# limit, and eco/metal_antenna.tcl joins spare diodes to nets over the antenna rule.
+# limit, and eco/metal_antenna.tcl joins spare diodes to nets over the antenna rule. Each of them
+# routes with every other net's wire held (eco/held_route.tcl eco/held_scratch.tcl).
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_FILES) eco/metal.tcl eco/dump_netlist.tcl \
-    eco/netlist_patch.py eco/repair.tcl eco/route.tcl flow/padding.tcl flow/plan.tcl
+    eco/netlist_patch.py eco/repair.tcl eco/route.tcl eco/held_route.tcl eco/held_scratch.tcl \
+    flow/padding.tcl flow/plan.tcl
 	rm -f $@ $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(call eco_stage,eco/metal.tcl,5_3_eco_layout)
 	test -f $@
 
-$(ECO_RESULTS)/5_3_eco2.odb: $(ECO_RESULTS)/5_3_eco.odb eco/metal_timing.tcl eco/repair.tcl eco/route.tcl flow/extract.tcl
+$(ECO_RESULTS)/5_3_eco2.odb: $(ECO_RESULTS)/5_3_eco.odb eco/metal_timing.tcl eco/repair.tcl eco/route.tcl \
+    eco/held_route.tcl eco/held_scratch.tcl flow/extract.tcl
 	rm -f $@
 	$(call eco_stage,flow/extract.tcl,5_3_eco_extract) EXTRACT_ODB=5_3_eco.odb
 	$(call eco_stage,eco/metal_timing.tcl,5_3_eco_timing)
 	test -f $@
 
-$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_eco2.odb eco/metal_antenna.tcl eco/route.tcl flow/net_names.tcl \
-    flow/extract.tcl
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_eco2.odb eco/metal_antenna.tcl eco/route.tcl eco/held_route.tcl eco/held_scratch.tcl \
+    flow/net_names.tcl flow/extract.tcl
 	rm -f $@
 	$(call eco_stage,eco/metal_antenna.tcl,5_3_eco_antenna)
 	test -f $@

@@ -139,3 +139,8 @@ The 16 recorded figures are in runs/signoff_spares.csv; runs/signoff.csv keeps r
 The worst setup path at ss is the same as route-4's, from ``advance_ctrl/advance_result`` to an activation SRAM's ``csb1`` in 28 stages, 70% of its delay in buffers and inverters (runs/critical_paths_spares.txt); it lost 0.23 ns, 0.19 ns of it in data delay (0.17 ns in wires) and 0.05 ns in clock skew between launch and capture. The cause of the longer wires was not traced.
 
 The own checks on the final database (commit a18cd13, as mk/signoff.mk runs them): four-state reset XCHECK PASS; SCAN SHIFT PASS, 8 chains of 858; CLOCK REPORT PASS, 7,493 sinks, clock-path slew 0.214 ns at ss; CRITICAL PATHS PASS; floorplan check 72 of 72, with ``utilization/spares`` at 46.02%.
+
+Hand-off views
+--------------
+
+``make -k -j 2 handoff HANDOFF_REVISION=base FLOW_VARIANT=spares HANDOFF=build/handoff-1.1`` on spares-1's final database (with ``-o`` on its final database and GDS, since the make would otherwise rebuild the variant from dates) wrote every view in 3 minutes. The LEF carries 81 ``ANTENNAGATEAREA`` and 114 ``ANTENNADIFFAREA`` figures and passes its check; apart from those lines it equals release 1.0's base LEF, and the pin order equals release 1.0's but for its comment line (the database it was read from). Each timing model's session reports 1,062 unannotated drivers, against 366 on route-4: ``report_parasitic_annotation -report_unannotated`` on the ss SPEF lists only pins without a net, the SRAMs' unused ``dout`` pins, the spare cells' open outputs and the tie cells' unused outputs, so every net that drives a load has its parasitics.

@@ -1,0 +1,215 @@
+# HELD ROUTE: THE SCRATCH SESSION
+# Called by eco_held_route (eco/held_route.tcl) as a session of its own. It reads the patched
+# design from DEF (the detailed router crashed in a session read from the database when nets were
+# held there: dbITerm::setAccessPoint, after routing), holds every routed net, routes the nets
+# without a wire, and writes the DEF from which eco_held_route copies their wires back.
+#
+# A held net is special for the router: its shapes stand as special wires, fixed. A net whose
+# li1 or met1 shapes, or vias down to them, lie within HELD_MARGIN_UM of a cell with a pin to
+# route is not held, since it can cover that pin's only access: the router may then move it near
+# the change, and its wire is copied back too. Nets on a non-default rule are always held.
+foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(HELD_DEF_IN)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($::env(HELD_MARGIN_UM) * $dbu)}]
+set tile [expr {10 * $dbu}]
+
+set routed [dict create]
+set channel [open $::env(HELD_ROUTED)]
+while {[gets $channel name] >= 0} { dict set routed $name 1 }
+close $channel
+
+# Cells with a pin to route, by tile of 10 um
+set regions [dict create]
+dict for {name flag} $routed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "held route: net $name is not in $::env(HELD_DEF_IN)" }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set gx [expr {$x0 / $tile}]} {$gx <= $x1 / $tile} {incr gx} {
+      for {set gy [expr {$y0 / $tile}]} {$gy <= $y1 / $tile} {incr gy} {
+        dict lappend regions $gx,$gy [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+proc near_routed_cell {x0 y0 x1 y1} {
+  global regions tile
+  for {set gx [expr {$x0 / $tile}]} {$gx <= $x1 / $tile} {incr gx} {
+    for {set gy [expr {$y0 / $tile}]} {$gy <= $y1 / $tile} {incr gy} {
+      if {![dict exists $regions $gx,$gy]} continue
+      foreach box [dict get $regions $gx,$gy] {
+        lassign $box a b c d
+        if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+# HOLD
+set low_layers [dict create li1 1 met1 1]
+set iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set held 0
+set boxes 0
+set released {}
+set held_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes {}
+  set near 0
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isSegment]} {
+        set layer [$shape getTechLayer]
+        lappend shapes [list layer $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set low [dict exists $low_layers [$layer getName]]
+      } else {
+        lassign [$shape getViaXY] x y
+        if {[$shape getTechVia] ne "NULL"} {
+          set via [$shape getTechVia]
+          lappend shapes [list techvia $via $x $y]
+        } else {
+          set via [$shape getVia]
+          lappend shapes [list via $via $x $y]
+        }
+        set low [dict exists $low_layers [[$via getBottomLayer] getName]]
+      }
+      if {$low && !$near && [near_routed_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set near 1
+      }
+    }
+  }
+  if {$near && [$net getNonDefaultRule] eq "NULL"} {
+    lappend released [$net getName]
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item $shapes {
+    odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
+    incr boxes
+  }
+  $wire detach
+  dict set held_wires [$net getName] $wire
+  $net clearGuides
+  $net setSpecial
+  incr held
+}
+puts "HELD $held nets with $boxes shapes; [dict size $routed] nets to route; [llength $released] nets near their cells left free"
+
+# GLOBAL ROUTE
+# The layers of the flow (set_routing_layers serves the detailed router too). Only the nets that
+# are not special get guides. A free net's wire is set aside for that step
+# and put back, as the global router may remove it.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set copies {}
+foreach name $released {
+  set net [$block findNet $name]
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  lappend copies $net $copy
+}
+global_route -allow_congestion -verbose
+foreach {net copy} $copies {
+  if {[$net getWire] eq "NULL"} {
+    $copy attach $net
+  } else {
+    odb::dbWire_destroy $copy
+  }
+}
+
+# A free net's guides cover its own wire, gcell by gcell, so that the router keeps it where it
+# is unless it must move it near the change. The global router's new guides for it would send
+# the router after a route of its own.
+set grid_x [[$block getGCellGrid] getGridX]
+set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+proc snap_down {v} { global step; return [expr {($v / $step) * $step}] }
+proc snap_up {v} { global step; return [expr {(($v + $step - 1) / $step) * $step}] }
+proc guide {net bottom top x0 y0 x1 y1} {
+  set x0 [snap_down $x0]
+  set y0 [snap_down $y0]
+  set x1 [snap_up $x1]
+  set y1 [snap_up $y1]
+  if {$x1 == $x0} { set x1 [expr {$x0 + $::step}] }
+  if {$y1 == $y0} { set y1 [expr {$y0 + $::step}] }
+  odb::dbGuide_create $net $bottom $top [odb::new_Rect $x0 $y0 $x1 $y1] 0
+}
+proc guides_from_wire {net} {
+  global iterator path path_shape
+  $net clearGuides
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isSegment]} {
+        set layer [$shape getTechLayer]
+        guide $net $layer $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      } else {
+        lassign [$shape getViaXY] x y
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        guide $net [$via getBottomLayer] [$via getTopLayer] $x $y $x $y
+        guide $net [$via getTopLayer] [$via getTopLayer] $x $y $x $y
+        guide $net [$via getBottomLayer] [$via getBottomLayer] $x $y $x $y
+      }
+    }
+  }
+}
+foreach name $released {
+  guides_from_wire [$block findNet $name]
+}
+
+# DETAILED ROUTE
+# At most three passes of HELD_ITERATIONS router iterations each. After a pass that leaves
+# violations, every held net that the router's report names is freed (its own wire back, with
+# guides over it), and the router runs again on the result.
+proc report_nets {file_name} {
+  set names [dict create]
+  set count 0
+  set channel [open $file_name]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type:} $line]} { incr count }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] { dict set names $name 1 }
+    }
+  }
+  close $channel
+  return [list $count [dict keys $names]]
+}
+for {set pass 1} {1} {incr pass} {
+  detailed_route {*}$::env(HELD_ROUTE_ARGS) -droute_end_iter $::env(HELD_ITERATIONS) -output_drc $::env(HELD_DRC)
+  lassign [report_nets $::env(HELD_DRC)] violations names
+  set freed 0
+  foreach name $names {
+    if {![dict exists $held_wires $name]} continue
+    set net [$block findNet $name]
+    odb::dbNet_destroySWires $net
+    $net clearSpecial
+    [dict get $held_wires $name] attach $net
+    dict unset held_wires $name
+    guides_from_wire $net
+    lappend released $name
+    incr freed
+  }
+  puts "HELD PASS $pass: $violations violations, $freed held nets among them freed"
+  if {$violations == 0 || $freed == 0 || $pass == 3} break
+}
+
+set channel [open $::env(HELD_COPY) w]
+foreach name [concat [dict keys $routed] $released] { puts $channel $name }
+close $channel
+write_def $::env(HELD_DEF_OUT)
+puts "HELD ROUTE DONE"
