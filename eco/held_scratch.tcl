@@ -173,40 +173,24 @@ foreach name $released {
 }
 
 # DETAILED ROUTE
-# At most three passes of HELD_ITERATIONS router iterations each. After a pass that leaves
-# violations, every held net that the router's report names is freed (its own wire back, with
-# guides over it), and the router runs again on the result.
-proc report_nets {file_name} {
-  set names [dict create]
-  set count 0
-  set channel [open $file_name]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^violation type:} $line]} { incr count }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] { dict set names $name 1 }
-    }
-  }
-  close $channel
-  return [list $count [dict keys $names]]
+# HELD_ITERATIONS router iterations. The router can leave a few met1 spacing violations between a
+# held net's special wires and a free net's wire, far from the change, where the base revision's
+# own wires were clean (21 in the trial on metal-2's patch, every one between two nets that the
+# ECO does not change): as special wires, a regular wire's segments and vias stand as separate
+# rectangles, and the router's end-of-line spacing reads each rectangle's end as a line end.
+# They are listed with their nets, and the sign-off's DRC judges the copied-back wires. (Freeing
+# those nets with guides over their wires and routing again stopped with DRT-0218.)
+detailed_route {*}$::env(HELD_ROUTE_ARGS) -droute_end_iter $::env(HELD_ITERATIONS) -output_drc $::env(HELD_DRC)
+set violations 0
+set pairs [dict create]
+set channel [open $::env(HELD_DRC)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^violation type:} $line]} { incr violations }
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} { dict incr pairs $sources }
 }
-for {set pass 1} {1} {incr pass} {
-  detailed_route {*}$::env(HELD_ROUTE_ARGS) -droute_end_iter $::env(HELD_ITERATIONS) -output_drc $::env(HELD_DRC)
-  lassign [report_nets $::env(HELD_DRC)] violations names
-  set freed 0
-  foreach name $names {
-    if {![dict exists $held_wires $name]} continue
-    set net [$block findNet $name]
-    odb::dbNet_destroySWires $net
-    $net clearSpecial
-    [dict get $held_wires $name] attach $net
-    dict unset held_wires $name
-    guides_from_wire $net
-    lappend released $name
-    incr freed
-  }
-  puts "HELD PASS $pass: $violations violations, $freed held nets among them freed"
-  if {$violations == 0 || $freed == 0 || $pass == 3} break
-}
+close $channel
+puts "HELD ROUTE: $violations violations left"
+dict for {sources count} $pairs { puts "HELD VIOLATION $count x $sources" }
 
 set channel [open $::env(HELD_COPY) w]
 foreach name [concat [dict keys $routed] $released] { puts $channel $name }
