@@ -109,9 +109,9 @@ proc eco_def_wires {def_file names} {
           if {$x ne "*"} { set px $x }
           if {$y ne "*"} { set py $y }
           if {$ext eq ""} {
-            $encoder addPoint $px $py 0
+            $encoder addPoint $px $py
           } else {
-            $encoder addPoint $px $py $ext 0
+            $encoder addPoint $px $py $ext
           }
         }
         set i [expr {$close + 1}]
