@@ -5,8 +5,8 @@
 # without a wire, and writes the DEF from which eco_held_route copies their wires back.
 #
 # A held net is special for the router: its shapes stand as special wires, fixed. A net whose
-# li1 or met1 shapes, or vias down to them, lie within HELD_MARGIN_UM of a cell with a pin to
-# route is not held, since it can cover that pin's only access: the router may then move it near
+# li1 or met1 shapes, or vias down to them, lie within HELD_MARGIN_UM of a spare cell with a pin
+# to route is not held, since it can cover that pin's only access: the router may then move it near
 # the change, and its wire is copied back too. Nets on a non-default rule are always held.
 foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -23,12 +23,16 @@ set channel [open $::env(HELD_ROUTED)]
 while {[gets $channel name] >= 0} { dict set routed $name 1 }
 close $channel
 
-# Cells with a pin to route, by tile of 10 um
+# Spare cells with a pin to route, by tile of 10 um. The other cells on those nets keep the pins
+# and the access that they had. (Freeing the nets near every cell on a routed net, 1,013 of them
+# at 1.5 um, let the router move 380 of them, and a dozen of those broke the antenna rule.)
 set regions [dict create]
 dict for {name flag} $routed {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "held route: net $name is not in $::env(HELD_DEF_IN)" }
   foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getName]
+    if {![string match spare_* $cell] || [string match spare_tie_* $cell]} continue
     set box [[$iterm getInst] getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set y0 [expr {[$box yMin] - $margin}]

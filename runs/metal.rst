@@ -103,3 +103,28 @@ Cause
 The violations come from the router, not from the patch. With the other nets' wires free, the detailed router rips up and reroutes neighbours of the 250 changed nets to clear its own violations, and long nets that it reroutes so can break the antenna rule. The spare diodes cannot mend that: they stand where the revised logic changes and in 19 clusters, while most of the nets over the rule run to the weight SRAMs far from both.
 
 The fix is to route the changed nets with every other net held: the closing notes of the sign-off tool describe a scratch session from the DEF in which each held net is special, the changed nets are routed, and their wiring is spliced back. That is the next attempt; it has not been made.
+
+Second attempt: route with the other wires held (runs metal-2 and metal-3)
+-------------------------------------------------------------------------
+
+The ECO now routes the changed nets with every other wire held (``eco/held_route.tcl``, ``eco/held_scratch.tcl``, commits b79732e to the run's). On the way there, trials on metal-2's patched database (``5_3_eco_patched.odb``, which the layout step now saves before routing) found four more causes of moved wires and one tool fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - measure
+   * - ``global_route -end_incremental`` reroutes nets near the changed ones and destroys their detailed wires: 191 to 209 nets beside the 250 that the patch changes, SRAM input nets and clock leaves among them, all routed again by the detailed router. This is where most of metal-1's moved nets came from.
+     - every wire is copied before that step, and a net that lost its wire gets its copy back (209 nets on metal-2). Taking the wires off their nets for the step instead made the global router place every cell again and stop on congestion (GRT-0232).
+   * - held nets (special, their shapes as special wires) keep the base revision's guides, and the router stops on them (DRT-0218 on 1,002 nets)
+     - a held net's guides are dropped; they are no part of the layout
+   * - in a session read from the database, the router crashes after routing when nets are held (``dbITerm::setAccessPoint``, signal 11), and with ``-no_pin_access`` it has no access to the spares' pins (assertion in ``GuideProcessor::coverPins``)
+     - the route runs in a session of its own from the patched design's DEF, as the sign-off tool's notes describe; its wires are copied back into the database by the DEF reader's own steps (one path per ``NEW``, points with ``*`` and extensions, vias, ``RECT`` patches)
+   * - with every net held, 25 to 49 violations stay where a held met1 wire covers the access to a spare's pin
+     - nets whose li1 or met1 shapes lie within a margin of a spare cell to be routed are left free, with guides over their own wires; the router then leaves 21 to 23 met1 spacing violations between a held net's special wires and a free net's wire, far from the change (``act_in[85]`` against ``net9950``, clock leaves against array buses), which the base revision's wires did not have. As special wires, a wire's segments and vias stand as separate rectangles, and the router's end-of-line rule reads each one's end as a line end. They are listed by the held session and left to the sign-off's DRC; freeing those nets and routing again stopped on DRT-0218.
+
+The held session takes about 30 minutes at 4 threads (DEF written and read in 2, pin access 6, eight router iterations the rest).
+
+Run metal-2 freed the nets within 1.5 um of every cell on a net to route: 1,013 nets free, 232 routed. Against spares-1's final database 503 nets had other wires (``scripts/wire_digest.tcl`` on both databases and ``scripts/wire_changes.py``; a malformed digest line stops the comparison, seen once), 380 of them free nets that the router moved. ``check_antennas`` then found 12 nets over the rule (22 in metal-1): ``act_in[2]``, ``act_in[4]``, ``act_in[12]``, ``head_data[0]``, ``weight_store/patch_67_net``, two of the weight store's column words, and SRAM input nets of ``act_store`` and ``refill_port``; ten of them were free nets, two routed ones. Its layout step stopped after the held session on a call of the wire encoder (fixed in the commit after b79732e) and was resumed from the saved patched database and the session's DEF; its antenna step stopped because its scripts were edited while it ran, and the run was not continued. Its timing step found 3 pins over the slew limit on ``weight_store/patch_45_net``, which the ``o21bai_2`` spare drives 55 um from its place, with no larger spare of its family within 40 um.
+
+Run metal-3 frees only the nets within 0.5 um of a spare cell to route, so that the other cells on the routed nets keep their access as it was.
