@@ -26,7 +26,7 @@ proc eco_held_route {route_args work} {
   set ::env(HELD_COPY) $work/copy.txt
   set ::env(HELD_DRC) $work/drc.rpt
   set ::env(HELD_ROUTE_ARGS) $route_args
-  if {![info exists ::env(HELD_MARGIN_UM)]} { set ::env(HELD_MARGIN_UM) 1.5 }
+  if {![info exists ::env(HELD_MARGIN_UM)]} { set ::env(HELD_MARGIN_UM) 0.5 }
   if {![info exists ::env(HELD_ITERATIONS)]} { set ::env(HELD_ITERATIONS) 8 }
   file delete $work/routed.def $work/copy.txt
   if {[catch {exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
