@@ -171,7 +171,7 @@ The plan for release 1.1 (spare cells in the base revision, and the revised revi
    * - S3
      - The revised logic reads twelve ``head_data`` bits on long buffered nets. In eco-4 one load 80 um from a ``nand2_8`` driver broke the 1.0 ns slew limit, and eco-5 cured it with a new buffer, which a metal-only ECO cannot add.
      - A spare ``buf_4`` stands beside the driver of every net that the patch reads. The metal ECO's timing step hands the patch's loads of a net over its limit to that buffer.
-     - run spares-1: the 60 read buffers stand at most 12.8 um from their drivers; in run metal-1 no read net missed its slew limit after the metal ECO, so none was needed (runs/metal.rst)
+     - run spares-1: the 60 read buffers stand at most 12.8 um from their drivers; in runs metal-1 and metal-3 no read net missed its slew limit after the metal ECO, so none was needed (runs/metal.rst)
    * - S4
      - The floorplan check allows only buffers, inverters, tie cells, taps, fill, decap and diodes in the SRAM channels and nothing in the halos, so spares placed on a plain grid would fail it.
      - Spare logic is placed at the patch's places in the control region, beside logic cells for the sprinkle, and beside registers of its chain for the spare flip-flops. Starts inside a macro or its halo move out before legalisation.
@@ -183,11 +183,11 @@ The plan for release 1.1 (spare cells in the base revision, and the revised revi
    * - S6
      - A name that matches nothing fails the sign-off, so release 1.0's ``patch_lockup_*`` latch entry and frozen exceptions cannot stand in the metal ECO's configuration.
      - What differs between the two ECOs is in ``signoff/huningue_eco_eco.toml`` and ``signoff/huningue_eco_metal.toml``, which the revised level includes by its variant.
-     - ``signoff validate`` and ``--only lock,design`` with ``-D variant=metal -D base=spares``; the metal ECO's partial sign-off (runs/metal.rst)
+     - ``signoff validate`` and ``--only lock,design`` with ``-D variant=metal -D base=spares``; the metal ECO's partial sign-off (metal-1) and full sign-off (metal-3, runs/metal.rst)
    * - S7
      - met5 carries power only, so a long met4 wire into a small gate cannot jump higher, and a metal-only ECO cannot add a diode.
      - Spare diodes stand near the change and in every sprinkle cluster, tied low. The metal ECO's antenna step joins the nearest free one to a net over the rule.
-     - run metal-1: not covered. The ECO's router broke the rule on 22 nets that the patch does not change, most of them far from every spare diode (runs/metal.rst); the item is open
+     - run metal-1: not covered. The ECO's router broke the rule on 22 nets that the patch does not change, most of them far from every spare diode. Run metal-3 routes with every other wire held: only three nets that the patch changes broke the rule, and one more route, two spare diodes 82 and 98 um away and a last route cleared them; the sign-off's antenna check passes (runs/metal.rst)
    * - S8
      - ``--release`` refuses any open item, so a release with an item still open cannot be made with ``make release``.
      - Release 1.1 becomes the default build only when both of its levels give SIGNOFF PASS; otherwise it ships as a variant from its recorded runs and release 1.0 stays the default.

@@ -1,7 +1,7 @@
 # HELD ROUTE: THE SCRATCH SESSION
 # Called by eco_held_route (eco/held_route.tcl) as a session of its own. It reads the patched
 # design from DEF (the detailed router crashed in a session read from the database when nets were
-# held there: dbITerm::setAccessPoint, after routing), holds every routed net, routes the nets
+# held there: dbITerm::setAccessPoint, after routing), holds every net that has a wire, routes the nets
 # without a wire, and writes the DEF from which eco_held_route copies their wires back.
 #
 # A held net is special for the router: its shapes stand as special wires, fixed. A net whose

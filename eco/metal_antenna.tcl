@@ -104,6 +104,16 @@ for {set round 1} {$round <= 3} {incr round} {
     utl::error FLW 940 "Metal ECO antenna round $round: the design has unrouted nets after detailed routing."
   }
 }
+# LAST ROUTE
+# The held sessions can leave router violations between held and free wires: on metal-3 the
+# sign-off found 3 shorts and 4 met1 spacing violations near the change. A last route with the
+# router free mends them and touches only the wires near them (the trial on metal-3's routed
+# database: 9 violations to 0, 12 nets with other wires, no net over the antenna rule after it).
+# The antenna rule is checked again below.
+eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_last_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+if {![design_is_routed -verbose]} {
+  utl::error FLW 931 "Metal ECO: the design has unrouted nets after the last route."
+}
 utl::info FLW 939 "Metal ECO antennas: [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log] nets over the rule."
 
 global_connect
