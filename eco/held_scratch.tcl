@@ -177,13 +177,11 @@ foreach name $released {
 }
 
 # DETAILED ROUTE
-# HELD_ITERATIONS router iterations. The router can leave a few met1 spacing violations between a
-# held net's special wires and a free net's wire, far from the change, where the base revision's
-# own wires were clean (21 in the trial on metal-2's patch, every one between two nets that the
-# ECO does not change): as special wires, a regular wire's segments and vias stand as separate
-# rectangles, and the router's end-of-line spacing reads each rectangle's end as a line end.
-# They are listed with their nets, and the sign-off's DRC judges the copied-back wires. (Freeing
-# those nets with guides over their wires and routing again stopped with DRT-0218.)
+# HELD_ITERATIONS router iterations. The router can leave violations between a held net's special
+# wires and a free net's wire (21 to 27 in the trials): some read as the router's end-of-line rule
+# on special rectangles, but on run metal-3 three were shorts at sign-off. They are listed with
+# their nets here, and the antenna step ends with a route with the router free, which mends them.
+# (Freeing those nets with guides over their wires and routing again here stopped with DRT-0218.)
 detailed_route {*}$::env(HELD_ROUTE_ARGS) -droute_end_iter $::env(HELD_ITERATIONS) -output_drc $::env(HELD_DRC)
 set violations 0
 set pairs [dict create]

@@ -1,5 +1,7 @@
-Run metal-1: the revised revision as a metal-only ECO
-=====================================================
+Runs metal-1 to metal-3: the revised revision as a metal-only ECO
+=================================================================
+
+Run metal-1 (first attempt, the router free) broke the antenna rule on nets that the ECO's router moved; runs metal-2 and metal-3 route with the other wires held, and metal-3 is release 1.1's revised revision (sections at the end).
 
 Run metal-1 is ECO variant ``metal`` on run spares-1's final database, at 6 threads, with the steps of ``mk/eco_flow.mk`` run by hand one after another (commit ad9c2b2 for the first antenna step, a18cd13 for the second). A trial of the same scripts on spares-1's routed database before its repair round (variant metaltest) came first and found one fault: every spare diode is tied low, so the antenna step found none free (fixed in ad9c2b2).
 
@@ -102,7 +104,7 @@ Cause
 
 The violations come from the router, not from the patch. With the other nets' wires free, the detailed router rips up and reroutes neighbours of the 250 changed nets to clear its own violations, and long nets that it reroutes so can break the antenna rule. The spare diodes cannot mend that: they stand where the revised logic changes and in 19 clusters, while most of the nets over the rule run to the weight SRAMs far from both.
 
-The fix is to route the changed nets with every other net held: the closing notes of the sign-off tool describe a scratch session from the DEF in which each held net is special, the changed nets are routed, and their wiring is spliced back. That is the next attempt; it has not been made.
+The fix is to route the changed nets with every other net held: the closing notes of the sign-off tool describe a scratch session from the DEF in which each held net is special, the changed nets are routed, and their wiring is spliced back. That was the next attempt (below).
 
 Second attempt: route with the other wires held (runs metal-2 and metal-3)
 -------------------------------------------------------------------------
@@ -121,10 +123,102 @@ The ECO now routes the changed nets with every other wire held (``eco/held_route
    * - in a session read from the database, the router crashes after routing when nets are held (``dbITerm::setAccessPoint``, signal 11), and with ``-no_pin_access`` it has no access to the spares' pins (assertion in ``GuideProcessor::coverPins``)
      - the route runs in a session of its own from the patched design's DEF, as the sign-off tool's notes describe; its wires are copied back into the database by the DEF reader's own steps (one path per ``NEW``, points with ``*`` and extensions, vias, ``RECT`` patches)
    * - with every net held, 25 to 49 violations stay where a held met1 wire covers the access to a spare's pin
-     - nets whose li1 or met1 shapes lie within a margin of a spare cell to be routed are left free, with guides over their own wires; the router then leaves 21 to 23 met1 spacing violations between a held net's special wires and a free net's wire, far from the change (``act_in[85]`` against ``net9950``, clock leaves against array buses), which the base revision's wires did not have. As special wires, a wire's segments and vias stand as separate rectangles, and the router's end-of-line rule reads each one's end as a line end. They are listed by the held session and left to the sign-off's DRC; freeing those nets and routing again stopped on DRT-0218.
+     - nets whose li1 or met1 shapes lie within a margin of a spare cell to be routed are left free, with guides over their own wires; the router then leaves 21 to 23 met1 spacing violations between a held net's special wires and a free net's wire, far from the change (``act_in[85]`` against ``net9950``, clock leaves against array buses), which the base revision's wires did not have. As special wires, a wire's segments and vias stand as separate rectangles, and the router's end-of-line rule reads each one's end as a line end. They were read as false, listed by the held session and left to the sign-off; freeing those nets and routing again stopped on DRT-0218. Metal-3's sign-off showed that reading wrong for some of them: three are shorts (below), and the ECO now ends with a route with the router free.
 
 The held session takes about 30 minutes at 4 threads (DEF written and read in 2, pin access 6, eight router iterations the rest).
 
 Run metal-2 freed the nets within 1.5 um of every cell on a net to route: 1,013 nets free, 232 routed. Against spares-1's final database 503 nets had other wires (``scripts/wire_digest.tcl`` on both databases and ``scripts/wire_changes.py``; a malformed digest line stops the comparison, seen once), 380 of them free nets that the router moved. ``check_antennas`` then found 12 nets over the rule (22 in metal-1): ``act_in[2]``, ``act_in[4]``, ``act_in[12]``, ``head_data[0]``, ``weight_store/patch_67_net``, two of the weight store's column words, and SRAM input nets of ``act_store`` and ``refill_port``; ten of them were free nets, two routed ones. Its layout step stopped after the held session on a call of the wire encoder (fixed in the commit after b79732e) and was resumed from the saved patched database and the session's DEF; its antenna step stopped because its scripts were edited while it ran, and the run was not continued. Its timing step found 3 pins over the slew limit on ``weight_store/patch_45_net``, which the ``o21bai_2`` spare drives 55 um from its place, with no larger spare of its family within 40 um.
 
-Run metal-3 frees only the nets within 0.5 um of a spare cell to route, so that the other cells on the routed nets keep their access as it was.
+Run metal-3
+-----------
+
+Run metal-3 is ECO variant ``metal`` on spares-1's final database with the scripts of commit 6facff5 (the margin of 0.5 um was in the working tree when it started and was committed alone during the run), at 4 threads (the make's ``ECO_THREADS``), with the steps of ``mk/eco_flow.mk`` run one after another as its recipes run them (in a folder named ``metalb`` while metal-2's folder was still in use, renamed ``metal`` for the sign-off, so its logs name ``metalb``). The held route frees only the nets within 0.5 um of a spare cell with a pin to route; the other cells on the routed nets keep the access that they had. Every step ran once, without a restart, from 17:49 to 18:33.
+
+::
+
+    [INFO FLW-0953] Metal ECO: 130 spares take the patch's cells and registers, 17 pins rewired, 60 unused cells left in place.
+    [INFO FLW-0935] ECO: global routing removed the wires of 209 nets that the ECO did not change; their wires are put back.
+    [INFO FLW-0954] Metal ECO: 250 nets to route again.
+    HELD 69436 nets with 979027 shapes; 232 nets to route; 179 nets near their cells left free
+    HELD ROUTE: 27 violations left
+    [INFO FLW-0932] ECO route: 411 nets copied back (179 of them free beside the routed cells); the router left 27 violations.
+    [INFO FLW-0956] Metal ECO timing after routing: setup WNS 0.499 ns at slow, 3.169 ns at fast; hold WNS 0.498 ns at slow, 0.101 ns at fast; slew 0 and capacitance 0 pins over their limits.
+    [INFO FLW-0949] Metal ECO timing: no net that the patch reads or drives misses its limits.
+    [INFO FLW-0938] Metal ECO antenna round 1: weight_store/write_address\[8\] is routed again (weight_store/g_sram\[0\].sram/wire11492/A).
+    [INFO FLW-0938] Metal ECO antenna round 1: head_data\[1\] is routed again (act_store/place7498/A).
+    [INFO FLW-0938] Metal ECO antenna round 1: head_data\[0\] is routed again (place7505/A).
+    [INFO FLW-0944] Metal ECO antenna round 2: spare_diode_2_307 joins head_data\[1\] at act_store/place7498/A, 97.5 um away.
+    [INFO FLW-0944] Metal ECO antenna round 2: spare_diode_2_545 joins head_data\[0\] at place7505/A, 82.3 um away.
+    [INFO FLW-0938] Metal ECO antenna round 3: head_data\[0\] is routed again (place7505/A).
+    [INFO FLW-0939] Metal ECO antennas: 0 nets over the rule.
+    [INFO FLW-0975] ECO after routing: setup WNS 0.499 ns at slow, 3.169 ns at fast; hold WNS 0.498 ns at slow, 0.101 ns at fast; slew 0 and capacitance 0 pins over their limits.
+    [INFO FLW-0995] ECO cells: 0 added, 0 removed, 0 resized, 0 moved.
+
+The spares are the same 130 as in metal-1 (the matching does not depend on routing), so the distance table above stands. After the layout step only three nets broke the antenna rule, all of them nets that the patch changes (``head_data[0]``, ``head_data[1]`` and ``weight_store/write_address[8]``); one more held route cleared the write address, two spare diodes within 150 um and a last route cleared the two header bits. No read buffer and no larger spare was needed. Against spares-1's final database, 257 nets have other wires (``scripts/wire_digest.tcl`` and ``scripts/wire_changes.py``): the 105 changed nets that the base revision has (the patch's 127 new nets come on top), 133 free nets that the router moved near the spares, and 18 nets that lost their wire because the patch left them with one pin. Metal-1 rerouted 699 nets by the sign-off's count.
+
+The held sessions left 27, 5, 4 and 0 router violations between held and free wires, to be judged by the sign-off on the copied-back layout; three of them are shorts (below).
+
+Header take against release 1.0's placed ECO (``make header-paths HEADER_BASE=`` eco-5's results ``HEADER_ECO=`` metal-3's, flow SPEF, ss, func; ``base`` columns are eco-5, ``eco`` columns metal-3)::
+
+    target base_slack_ns base_cells eco_slack_ns eco_cells
+    act_store/g_row[0].sram/sram_macro/csb0 4.478 22 3.742 23
+    act_store/g_row[1].sram/sram_macro/csb0 5.405 20 4.587 21
+    act_store/g_row[2].sram/sram_macro/csb0 4.190 23 3.851 23
+    act_store/g_row[3].sram/sram_macro/csb0 4.633 22 4.226 22
+    act_store/g_row[4].sram/sram_macro/csb0 3.042 25 2.670 25
+    act_store/g_row[5].sram/sram_macro/csb0 3.758 24 3.188 24
+    act_store/row_ready[1]$_DFF_PN0_/D 2.124 27 2.159 27
+    act_store/row_ready[2]$_DFF_PN0_/D 1.764 29 1.846 29
+    act_store/row_ready[3]$_DFF_PN0_/D 2.552 29 2.620 29
+    act_store/row_ready[4]$_DFF_PN0_/D 2.198 28 2.156 28
+    act_store/row_ready[5]$_DFF_PN0_/D 2.188 30 2.169 30
+
+On spares the header take's paths into the csb0 pins are 0.34 to 0.82 ns slower than eco-5's (worst +2.670 ns against +3.042), with at most one gate level more: the spares stand where they are, a few um to 55 um from where eco-5 placed its new cells. The row-ready paths are within 0.08 ns.
+
+Sign-off of metal-3
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/huningue_eco.toml -D variant=metal -D base=spares -j 12 --record``, started at 18:33 on metal-3's final database::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        15 of 15 items passed, 22 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  coverage     3 of 3 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 91 s
+    PASS  mutants      2 of 2 items passed, 182 s
+    PASS  equiv        6 of 6 items passed, 253 s
+    PASS  grid         7 of 7 items passed, 278 s
+    PASS  crossings    4 of 4 items passed, 362 s
+    PASS  macros       11 of 11 items passed, 367 s
+    PASS  antenna      1 of 1 items passed, 383 s
+    PASS  parasitics   3 of 3 items passed, 396 s
+    PASS  electrical   19 of 19 items passed, 398 s
+    PASS  corners      12 of 12 items passed, 405 s
+    PASS  slack        45 of 45 items passed, 406 s
+    PASS  placement    4 of 4 items passed, 409 s
+    PASS  gatesim      24 of 24 items passed, 439 s
+    PASS  rtl          6 of 6 items passed, 443 s
+    PASS  exceptions   3 of 3 items passed, 560 s
+    PASS  constrained  19 of 19 items passed, 560 s
+    PASS  clocks       10 of 10 items passed, 560 s
+    PASS  sdc          20 of 20 items passed, 562 s
+    PASS  frozen       6 of 6 items passed, 567 s
+    PASS  power        3 of 3 items passed, 665 s
+    PASS  ir           2 of 2 items passed, 882 s
+    FAIL  routing      4 of 8 items passed, 1050 s
+    FAIL  lvs          10 of 11 items passed, 1802 s
+    FAIL  drc          3 of 4 items passed, 3016 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL huningue_eco (not signed off): 27 passed; failed: routing, drc, lvs; not applicable: rebuilt, levels, faults, record
+
+The held route's router violations were not all false: three are shorts, which ``routing`` and ``lvs`` both report, and four met1 spacing violations stand beside them, all near the change, and DRC marks two of those spots (3 markers of m1.2, met1 spacing 0.14 um). ``antenna``, ``frozen`` (base_layers kept, 0 cells added, moved, removed or resized; 384 nets rerouted by the sign-off's count, 699 in metal-1), ``slack`` (setup func ss / tt / ff +0.499 / +2.560 / +3.163 ns, shift +4.939 / +7.280 / +8.252; hold +0.506 / +0.218 / +0.101), ``electrical``, ``power`` (191.4 mW at tt), ``ir`` (0.059%), ``equiv``, ``bench`` and ``gatesim`` pass. ``--record`` wrote the level's figures into runs/signoff.csv; they are kept in runs/signoff_metal.csv instead, and runs/signoff.csv keeps release 1.0's. The own checks on the layout, as ``checks-eco`` runs them, with this sign-off's SPEF: XCHECK PASS on the revised RTL; SCAN SHIFT PASS, 8 chains of 858 (chain list unchanged); CLOCK REPORT PASS, 7,493 sinks, insertion 2.655 / 1.512 / 1.040 ns at ss / tt / ff, skew 0.445 ns and clock-path slew 0.214 ns at ss; CRITICAL PATHS PASS (func ss setup +0.4989 ns, hold at ff +0.1010 ns; runs/critical_paths_metal.txt); floorplan check 72 of 72.
+
+Last route (trial metalfix)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router, free, on metal-3's routed database (``5_3_fillcell.odb``; ``eco_detailed_route`` as in the placed ECO, 18 minutes at 4 threads) started from 9 violations and ended with none; ``check_antennas`` then found no net over the rule, and 12 nets had other wires than in metal-3 (266 against spares-1). ``eco/metal_antenna.tcl`` now ends with this route and checks the antenna rule after it. The trial's finish steps were started; its layout has not been signed off.

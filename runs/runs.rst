@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2), revision.rst (eco-trial, eco-trial-2, eco-4, eco-5), spares.rst (spares-1, release 1.1's base revision) and metal.rst (metaltest, metal-1).
+Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2), revision.rst (eco-trial, eco-trial-2, eco-4, eco-5), spares.rst (spares-1, release 1.1's base revision) and metal.rst (metaltest, metal-1, metal-2, metal-3).
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +296,23 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - not run
      - no cell added, moved, removed or resized
      - not signed off: antenna rule broken on 13 nets that the ECO router moved; frozen (base_layers) passes with 0 cells added, moved, removed or resized; record metal.rst
+   * - metal-2
+     - b79732e (held route, nets near every cell on a routed net free at 1.5 um), resumed after 44ad75a
+     - layout and antenna step of release 1.1's revised revision
+     - +0.504 (ECO timing step)
+     - 0
+     - +0.101
+     - 0
+     - not run
+     - no cell added, moved, removed or resized
+     - stopped in its antenna step (its scripts were edited while it ran); 12 nets over the antenna rule after the layout step, 10 of them free nets that the router moved; 3 slew pins on ``weight_store/patch_45_net``; record metal.rst
+   * - metal-3
+     - 6facff5 (held route, nets near the spares free at 0.5 um), sign-off with the same scripts
+     - GDS, own checks, sign-off of release 1.1's revised revision
+     - +0.499
+     - 0
+     - +0.101
+     - 0
+     - 3 (m1.2), LVS 3 shorts
+     - no cell added, moved, removed or resized
+     - SIGNOFF FAIL: routing, DRC, LVS (3 shorts, 4 met1 spacing left by the held route); antenna passes; 0 cells added, moved, removed or resized, 384 nets rerouted; 130 spares and 2 spare diodes used; record metal.rst

@@ -1,0 +1,18 @@
+name,figure,value
+huningue_eco,bench_cycles,1369
+huningue_eco,bench_layer_switch_cycles,84
+huningue_eco,bench_macs_per_cycle,48
+huningue_eco,cell_area_um2,560640
+huningue_eco,core_area_um2,5.47344e+06
+huningue_eco,die_area_um2,5.57142e+06
+huningue_eco,eco_cells_added_or_moved,0
+huningue_eco,excepted_endpoints,1342
+huningue_eco,exceptions,4
+huningue_eco,hold_slack_ns,0.101046
+huningue_eco,max_delays_ns,10
+huningue_eco,period_ns,13.333
+huningue_eco,power_mw,191.406
+huningue_eco,setup_slack_ns,0.498853
+huningue_eco,synth_cells,63442
+huningue_eco,timed_endpoints,33620
+huningue_eco,wire_length_um,3.80095e+06
