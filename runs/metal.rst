@@ -221,4 +221,12 @@ The held route's router violations were not all false: three are shorts, which `
 Last route (trial metalfix)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The router, free, on metal-3's routed database (``5_3_fillcell.odb``; ``eco_detailed_route`` as in the placed ECO, 18 minutes at 4 threads) started from 9 violations and ended with none; ``check_antennas`` then found no net over the rule, and 12 nets had other wires than in metal-3 (266 against spares-1). ``eco/metal_antenna.tcl`` now ends with this route and checks the antenna rule after it. The trial's finish steps were started; its layout has not been signed off.
+The router, free, on metal-3's routed database (``5_3_fillcell.odb``; ``eco_detailed_route`` as in the placed ECO, 18 minutes at 4 threads) started from 9 violations and ended with none; ``check_antennas`` then found no net over the rule, and 12 nets had other wires than in metal-3 (266 against spares-1). ``eco/metal_antenna.tcl`` now ends with this route and checks the antenna rule after it. The trial's finish steps wrote its GDS, and a partial sign-off of the failing and nearby checks ran on it (``signoff run signoff/huningue_eco.toml -D variant=metalfix -D base=spares -j 8 --only routing,antenna,frozen,lvs --out`` a scratch folder, with an untracked copy of ``signoff/huningue_eco_metal.toml`` for that variant name)::
+
+    PASS  antenna      1 of 1 items passed, 189 s
+    PASS  frozen       6 of 6 items passed, 407 s
+    PASS  routing      6 of 6 items passed, 626 s
+    PASS  lvs          11 of 11 items passed, 1504 s
+    SIGNOFF PARTIAL huningue_eco (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Routing, LVS, antenna and frozen pass on it: the shorts and spacing violations are gone, the layout is still metal-only, and no net breaks the antenna rule. DRC, timing and the rest were not run on it, and the full sign-off of a layout built by the flow with the last route has not been run.

@@ -151,7 +151,7 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 
 Open:
 
-- Release 1.1's revised revision (run metal-3) fails routing and LVS on 3 shorts (`head_data[1]` with `head_data[2]` and `clock_leaf_465_net` with `refill_port/net11596` on met1, `act_in[11]` with `act_in[20]` on met2) and 4 met1 spacing violations that its held route left (signoff/pending), and DRC 3 m1.2 markers at two of the spacing spots. A last route with the router free on metal-3's routed database cleared all of them in a trial (9 router violations to 0, 12 nets with other wires, 0 nets over the antenna rule), and `eco/metal_antenna.tcl` now ends with it; that layout has not been signed off. Release 1.1 is therefore neither released nor the default; its revised revision's hand-off views have not been written (the base revision's have, runs/spares.rst), and `make release` has not been run for it.
+- Release 1.1's revised revision (run metal-3) fails routing and LVS on 3 shorts (`head_data[1]` with `head_data[2]` and `clock_leaf_465_net` with `refill_port/net11596` on met1, `act_in[11]` with `act_in[20]` on met2) and 4 met1 spacing violations that its held route left (signoff/pending), and DRC 3 m1.2 markers at two of the spacing spots. A last route with the router free on metal-3's routed database cleared all of them in a trial (9 router violations to 0, 12 nets with other wires, 0 nets over the antenna rule; a partial sign-off of that layout passes routing, antenna and frozen and LVS; DRC and timing were not run on it), and `eco/metal_antenna.tcl` now ends with it; no layout built with it has had a full sign-off. Release 1.1 is therefore neither released nor the default; its revised revision's hand-off views have not been written (the base revision's have, runs/spares.rst), and `make release` has not been run for it.
 - Release 1.1 was not built by one uninterrupted `make signoff` from a clean checkout: spares-1 started from route-4's global placement, and its later steps, metal-3's and both sign-offs ran as the Makefile runs them, step by step. A clean-checkout build takes about four and a half hours, longer than the time left in the session.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 30 minutes, not the 20 that were aimed at: global placement alone takes most of it. At commit a18cd13 a clean-checkout run with an empty HOME passed in 30 minutes (1,804 s) beside the metal ECO's runs; alone at commit 37a5f40 it took 21 minutes.
