@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-FLOW_VARIANT ?= base
+# Release 1.1 is the default: flow variant spares (the base revision with spare cells) and, in
+# mk/eco_flow.mk, ECO variant metal. FLOW_VARIANT=base ECO_VARIANT=eco builds release 1.0's design.
+FLOW_VARIANT ?= spares
 export TMPDIR = /tmp
 
 WORK = build/flow

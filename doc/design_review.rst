@@ -183,11 +183,11 @@ The plan for release 1.1 (spare cells in the base revision, and the revised revi
    * - S6
      - A name that matches nothing fails the sign-off, so release 1.0's ``patch_lockup_*`` latch entry and frozen exceptions cannot stand in the metal ECO's configuration.
      - What differs between the two ECOs is in ``signoff/huningue_eco_eco.toml`` and ``signoff/huningue_eco_metal.toml``, which the revised level includes by its variant.
-     - ``signoff validate`` and ``--only lock,design`` with ``-D variant=metal -D base=spares``; the metal ECO's partial sign-off (metal-1) and full sign-off (metal-3, runs/metal.rst)
+     - ``signoff validate`` and ``--only lock,design`` with ``-D variant=metal -D base=spares``; the metal ECO's partial sign-off (metal-1) and full sign-offs (metal-3 fails on three shorts left by the held route; metal-4 passes, runs/metal.rst)
    * - S7
      - met5 carries power only, so a long met4 wire into a small gate cannot jump higher, and a metal-only ECO cannot add a diode.
      - Spare diodes stand near the change and in every sprinkle cluster, tied low. The metal ECO's antenna step joins the nearest free one to a net over the rule.
-     - run metal-1: not covered. The ECO's router broke the rule on 22 nets that the patch does not change, most of them far from every spare diode. Run metal-3 routes with every other wire held: only three nets that the patch changes broke the rule, and one more route, two spare diodes 82 and 98 um away and a last route cleared them; the sign-off's antenna check passes (runs/metal.rst)
+     - run metal-1: not covered. The ECO's router broke the rule on 22 nets that the patch does not change, most of them far from every spare diode. Run metal-3 routes with every other wire held: only three nets that the patch changes broke the rule, and one more route, two spare diodes 82 and 98 um away and a last route cleared them; the sign-off's antenna check passes on metal-3 and metal-4 (runs/metal.rst)
    * - S8
      - ``--release`` refuses any open item, so a release with an item still open cannot be made with ``make release``.
      - Release 1.1 becomes the default build only when both of its levels give SIGNOFF PASS; otherwise it ships as a variant from its recorded runs and release 1.0 stays the default.

@@ -1,9 +1,10 @@
 .PHONY: eco-synth eco-layout eco-picture
 
 # REVISED REVISION
-# The ECO runs in flow variant eco, beside the base revision's variants. ECO_BASE_VARIANT names the
-# variant whose routed database it patches.
-ECO_VARIANT ?= eco
+# The ECO runs in a flow variant of its own, beside the base revision's variants: metal (release
+# 1.1, the default, a metal-only ECO on variant spares) or eco (release 1.0, a placed ECO on variant
+# base). ECO_BASE_VARIANT names the variant whose routed database it patches.
+ECO_VARIANT ?= metal
 ECO_BASE_VARIANT ?= $(FLOW_VARIANT)
 ECO_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_VARIANT)
 ECO_BASE_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_BASE_VARIANT)

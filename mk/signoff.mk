@@ -6,9 +6,9 @@
 # final database. The two levels' checks write into folders of their own, so that make -j 2 can
 # run them side by side.
 #
-# Release 1.0 is the default: flow variant base and its ECO, variant eco. Release 1.1 is
-# FLOW_VARIANT=spares ECO_VARIANT=metal: the base revision with spare cells and the revised
-# revision as a metal-only ECO on it.
+# Release 1.1 is the default: flow variant spares (the base revision with spare cells) and ECO
+# variant metal (the revised revision as a metal-only ECO on it). Release 1.0 is
+# FLOW_VARIANT=base ECO_VARIANT=eco.
 SIGNOFF_JOBS ?= 8
 # --record writes each level's figures to runs/signoff.csv. The sign-off command takes --release
 # only in a run of its own, which compares its figures with the recorded ones (make release).

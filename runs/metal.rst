@@ -1,7 +1,7 @@
-Runs metal-1 to metal-3: the revised revision as a metal-only ECO
+Runs metal-1 to metal-4: the revised revision as a metal-only ECO
 =================================================================
 
-Run metal-1 (first attempt, the router free) broke the antenna rule on nets that the ECO's router moved; runs metal-2 and metal-3 route with the other wires held, and metal-3 is release 1.1's revised revision (sections at the end).
+Run metal-1 (first attempt, the router free) broke the antenna rule on nets that the ECO's router moved; runs metal-2 and metal-3 route with the other wires held, and metal-3 failed its sign-off on three shorts that the held route left; run metal-4 ends the antenna step with a route with the router free and is release 1.1's revised revision, signed off (sections at the end).
 
 Run metal-1 is ECO variant ``metal`` on run spares-1's final database, at 6 threads, with the steps of ``mk/eco_flow.mk`` run by hand one after another (commit ad9c2b2 for the first antenna step, a18cd13 for the second). A trial of the same scripts on spares-1's routed database before its repair round (variant metaltest) came first and found one fault: every spare diode is tied low, so the antenna step found none free (fixed in ad9c2b2).
 
@@ -230,3 +230,70 @@ The router, free, on metal-3's routed database (``5_3_fillcell.odb``; ``eco_deta
     SIGNOFF PARTIAL huningue_eco (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 Routing, LVS, antenna and frozen pass on it: the shorts and spacing violations are gone, the layout is still metal-only, and no net breaks the antenna rule. DRC, timing and the rest were not run on it, and the full sign-off of a layout built by the flow with the last route has not been run.
+
+Run metal-4
+~~~~~~~~~~~
+
+Run metal-4 is the flow's ECO variant ``metal`` with the scripts of commit d6ce4e9: metal-3's layout (``5_3_eco.odb``) and timing (``5_3_eco2.odb``) steps, whose scripts differ from d6ce4e9's only in comments, are kept, and the antenna step (``eco/metal_antenna.tcl``, which now ends with the last route), the flow's finish and GDS steps and the cell report ran again at 4 threads, 20:12 to 20:53 (antenna step 35 minutes, finish and GDS 6). The antenna step's log (build/flow/logs/.../metal/5_3_eco_antenna.log)::
+
+    [INFO FLW-0938] Metal ECO antenna round 1: head_data\[1\] is routed again (act_store/place7498/A).
+    [INFO FLW-0938] Metal ECO antenna round 1: head_data\[0\] is routed again (place7505/A).
+    [INFO FLW-0938] Metal ECO antenna round 1: weight_store/write_address\[8\] is routed again (weight_store/g_sram[0].sram/wire11492/A).
+    HELD ROUTE: 5 violations left
+    [INFO FLW-0944] Metal ECO antenna round 2: spare_diode_2_307 joins head_data\[1\] at act_store/place7498/A, 97.5 um away.
+    [INFO FLW-0944] Metal ECO antenna round 2: spare_diode_2_545 joins head_data\[0\] at place7505/A, 82.3 um away.
+    HELD ROUTE: 4 violations left
+    [INFO FLW-0938] Metal ECO antenna round 3: head_data\[0\] is routed again (place7505/A).
+    HELD ROUTE: 0 violations left
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0939] Metal ECO antennas: 0 nets over the rule.
+    [INFO FLW-0975] ECO after routing: setup WNS 0.499 ns at slow, 3.169 ns at fast; hold WNS 0.498 ns at slow, 0.101 ns at fast; slew 0 and capacitance 0 pins over their limits.
+    [INFO FLW-0995] ECO cells: 0 added, 0 removed, 0 resized, 0 moved.
+
+The last route (``DRT-0199``) started from 9 violations, as in the trial, and ended with none. Against spares-1's final database, 266 nets have other wires (metal-3: 257; ``scripts/wire_digest.tcl`` and ``scripts/wire_changes.py``), and the patch's 127 new nets come on top. The spares, the two diodes and the layout picture are metal-3's (``scripts/layout_picture.py`` writes the same file byte for byte), and so are the header-take paths (``make header-paths`` on metal-4 gives the table above to the last digit).
+
+Sign-off of metal-4
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/huningue_eco.toml -D variant=metal -D base=spares -j 7 --record``, 20:53 to 21:45 (52 minutes), beside a clean-checkout build::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        15 of 15 items passed, 19 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  coverage     3 of 3 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  crossings    4 of 4 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 228 s
+    PASS  grid         7 of 7 items passed, 254 s
+    PASS  antenna      1 of 1 items passed, 334 s
+    PASS  parasitics   3 of 3 items passed, 379 s
+    PASS  electrical   19 of 19 items passed, 381 s
+    PASS  slack        45 of 45 items passed, 384 s
+    PASS  corners      12 of 12 items passed, 388 s
+    PASS  mutants      2 of 2 items passed, 395 s
+    PASS  placement    4 of 4 items passed, 426 s
+    PASS  rtl          6 of 6 items passed, 504 s
+    PASS  macros       11 of 11 items passed, 529 s
+    PASS  frozen       6 of 6 items passed, 531 s
+    PASS  exceptions   3 of 3 items passed, 541 s
+    PASS  gatesim      24 of 24 items passed, 543 s
+    PASS  constrained  19 of 19 items passed, 543 s
+    PASS  clocks       10 of 10 items passed, 544 s
+    PASS  sdc          20 of 20 items passed, 552 s
+    PASS  power        3 of 3 items passed, 672 s
+    PASS  routing      6 of 6 items passed, 791 s
+    PASS  ir           2 of 2 items passed, 917 s
+    PASS  lvs          11 of 11 items passed, 1781 s
+    PASS  drc          3 of 3 items passed, 3097 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS huningue_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Routing: 0 violations, 0 shorts, 0 opens of 70,275 signal nets, nothing above met4. LVS: clean, 493,105 instances and 70,802 nets compared, the SRAMs as black boxes. DRC: 0 markers of 236 rules (density not judged). Frozen: ports, pins, pin order, outline, clock tree and base_layers unchanged; 0 cells added, removed, resized or moved; 393 nets rerouted by the sign-off's count. Slack: setup func ss / tt / ff +0.499 / +2.560 / +3.163 ns, shift (recovery at rst_n) +4.939 / +7.280 / +8.252; hold +0.506 / +0.218 / +0.101 (every mode); antenna 0 nets; power 191.4 mW at tt; IR drop 0.059% (1.06 mV). The 17 recorded figures equal metal-3's but the wire length (3.80096e+06 against 3.80095e+06 um). They stand in runs/signoff.csv, which holds release 1.1's rows from here (release 1.0's are in runs/signoff_1.0.csv); runs/signoff_metal.csv keeps metal-3's.
+
+Own checks on metal-4, as ``checks-eco`` runs them, with this sign-off's SPEF: XCHECK PASS on the revised RTL; SCAN SHIFT PASS, 8 chains of 858 (chain list unchanged); CLOCK REPORT PASS, 7,493 sinks, insertion 2.655 / 1.512 / 1.040 ns at ss / tt / ff, skew 0.445 ns and clock-path slew 0.214 ns at ss (as metal-3); CRITICAL PATHS PASS (func ss setup +0.4989 ns, hold at ff +0.1010 ns; runs/critical_paths_metal.txt); floorplan check 72 of 72.
+

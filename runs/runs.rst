@@ -275,7 +275,7 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 0
      - 0 (DRC deck), LVS clean
      - 560,640 (sign-off's cell area)
-     - SIGNOFF PASS (recorded in runs/signoff_spares.csv); 812 spare cells; started from route-4's global placement; record spares.rst
+     - SIGNOFF PASS (recorded; its rows are in runs/signoff.csv since release 1.1 became the default); 812 spare cells; started from route-4's global placement; record spares.rst
    * - metaltest
      - 47febb5 on spares-1's routed database before its repair round
      - metal ECO trial, antenna step
@@ -316,3 +316,13 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 3 (m1.2), LVS 3 shorts
      - no cell added, moved, removed or resized
      - SIGNOFF FAIL: routing, DRC, LVS (3 shorts, 4 met1 spacing left by the held route); antenna passes; 0 cells added, moved, removed or resized, 384 nets rerouted; 130 spares and 2 spare diodes used; record metal.rst
+   * - metal-4
+     - d6ce4e9 (metal-3's layout and timing steps kept; antenna step with the last route, finish and GDS run again), sign-off at d6ce4e9
+     - GDS, own checks, sign-off of release 1.1's revised revision
+     - +0.499
+     - 0
+     - +0.101
+     - 0
+     - 0 (DRC deck), LVS clean
+     - no cell added, moved, removed or resized
+     - SIGNOFF PASS (recorded in runs/signoff.csv, 30 checks pass with the lock); 0 cells added, moved, removed or resized, 393 nets rerouted; 130 spares and 2 spare diodes used; the last route took 9 router violations to 0; record metal.rst

@@ -2,33 +2,33 @@ name,figure,value
 huningue,bench_cycles,1369
 huningue,bench_layer_switch_cycles,341
 huningue,bench_macs_per_cycle,48
-huningue,cell_area_um2,554190
+huningue,cell_area_um2,560640
 huningue,core_area_um2,5.47344e+06
 huningue,die_area_um2,5.57142e+06
-huningue,excepted_endpoints,1354
+huningue,excepted_endpoints,1336
 huningue,exceptions,4
-huningue,hold_slack_ns,0.096408
+huningue,hold_slack_ns,0.101045
 huningue,max_delays_ns,10
 huningue,period_ns,13.333
-huningue,power_mw,191.028
-huningue,setup_slack_ns,0.728134
+huningue,power_mw,191.373
+huningue,setup_slack_ns,0.498928
 huningue,synth_cells,63380
-huningue,timed_endpoints,33529
-huningue,wire_length_um,3.78028e+06
+huningue,timed_endpoints,33608
+huningue,wire_length_um,3.79397e+06
 huningue_eco,bench_cycles,1369
 huningue_eco,bench_layer_switch_cycles,84
 huningue_eco,bench_macs_per_cycle,48
-huningue_eco,cell_area_um2,554721
+huningue_eco,cell_area_um2,560640
 huningue_eco,core_area_um2,5.47344e+06
 huningue_eco,die_area_um2,5.57142e+06
-huningue_eco,eco_cells_added_or_moved,136
-huningue_eco,excepted_endpoints,1360
+huningue_eco,eco_cells_added_or_moved,0
+huningue_eco,excepted_endpoints,1342
 huningue_eco,exceptions,4
-huningue_eco,hold_slack_ns,0.096411
+huningue_eco,hold_slack_ns,0.101046
 huningue_eco,max_delays_ns,10
 huningue_eco,period_ns,13.333
-huningue_eco,power_mw,191.094
-huningue_eco,setup_slack_ns,0.729593
+huningue_eco,power_mw,191.406
+huningue_eco,setup_slack_ns,0.498853
 huningue_eco,synth_cells,63442
-huningue_eco,timed_endpoints,33551
-huningue_eco,wire_length_um,3.78873e+06
+huningue_eco,timed_endpoints,33620
+huningue_eco,wire_length_um,3.80096e+06

@@ -106,7 +106,7 @@ Sign-off
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS huningue: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The 16 recorded figures are in runs/signoff_spares.csv; runs/signoff.csv keeps release 1.0's rows, because release 1.0 stays the default build until release 1.1 passes on both levels.
+The 16 recorded figures were kept apart from runs/signoff.csv until release 1.1 passed on both levels (metal-4); since then they stand in runs/signoff.csv, and release 1.0's rows in runs/signoff_1.0.csv.
 
 .. list-table::
    :header-rows: 1

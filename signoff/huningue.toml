@@ -3,9 +3,9 @@ design = "design.json"
 # About 66,000 placed cells, so every tool gets four times its default time-out.
 patience = 4
 
-# The flow variant to judge; the flow's own results are in variant base.
+# The flow variant to judge: spares (release 1.1, the default) or base (release 1.0).
 [vars]
-variant = "base"
+variant = "spares"
 
 [files]
 synth = "build/flow/results/sky130hd/huningue/$variant/1_2_yosys.v"

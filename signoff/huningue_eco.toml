@@ -3,11 +3,11 @@ design = "eco/design.json"
 # About 66,000 placed cells, so every tool gets four times its default time-out.
 patience = 4
 
-# The ECO's variant and the base variant that it patches: eco on base (release 1.0), or metal on
-# spares (release 1.1). What differs between the two ECOs is in signoff/huningue_eco_VARIANT.toml.
+# The ECO's variant and the base variant that it patches: metal on spares (release 1.1, the default),
+# or eco on base (release 1.0). What differs between the two ECOs is in signoff/huningue_eco_VARIANT.toml.
 [vars]
-variant = "eco"
-base = "base"
+variant = "metal"
+base = "spares"
 
 [files]
 synth = "build/flow/results/sky130hd/huningue/$variant/1_2_yosys.v"

@@ -12,22 +12,22 @@ The block ships in two revisions. The base revision is the frozen RTL through th
 Releases
 --------
 
-Release 1.0 is the default build and the signed-off, released design: both levels give SIGNOFF PASS with `--release` at commit 34718d4 (tag release-1.0, runs/release.rst). Its revised revision is a placed ECO (`make eco-layout`) that adds and removes cells.
+Release 1.1 is the default build from the commit that records run metal-4's sign-off on: `make signoff` builds it, and runs/signoff.csv holds its recorded figures (release 1.0's are kept in runs/signoff_1.0.csv). It gives the base revision spare cells, so that the revised revision can be made as a metal-only ECO once the base masks exist: flow variant `spares` (base revision) and ECO variant `metal` (revised revision). Both of its levels give SIGNOFF PASS with `--record`: the base revision on run spares-1 (29 checks pass with the lock), the revised revision on run metal-4 (30 checks pass with the lock; 0 cells added, moved, removed or resized). Release 1.1 is **not released yet** at this commit: `make release` (`--release` on both levels) has not been run on it.
 
-Release 1.1 gives the base revision spare cells, so that the revised revision can be made as a metal-only ECO once the base masks exist, and is built beside release 1.0 as flow variants `spares` (base revision) and `metal` (revised revision). Its base revision is signed off (run spares-1, SIGNOFF PASS with `--record`, 29 checks pass with the lock). Its revised revision, run metal-3, closes the antenna item of the first metal-only attempt (no net over the rule, every cell where the base revision has it) but is **not signed off**: its sign-off fails routing and LVS on 3 shorts and 4 met1 spacing violations that the new held route left near the change (DRC finds 3 met1 spacing markers at two of those spots; runs/metal.rst). A last route with the router free cleared them in a trial and is now the antenna step's last stage, not yet signed off. Release 1.1 is therefore **not released and not the default**: release 1.0 stays the default build, and `make signoff` still builds it.
+Release 1.0 is the signed-off, released design: both levels give SIGNOFF PASS with `--release` at commit 34718d4 (tag release-1.0, runs/release.rst). Its revised revision is a placed ECO (`make eco-layout`) that adds and removes cells. It is built with `FLOW_VARIANT=base ECO_VARIANT=eco`, or from its tag.
 
 | | release 1.0 base | release 1.0 revised | release 1.1 base | release 1.1 revised |
 |---|---|---|---|---|
-| run | route-4 | eco-5 (placed ECO) | spares-1 | metal-3 (metal-only ECO) |
-| verdict | SIGNOFF PASS, released | SIGNOFF PASS, released | SIGNOFF PASS, recorded | SIGNOFF FAIL: routing, LVS (3 shorts, 4 spacing), DRC (3 m1.2) |
+| run | route-4 | eco-5 (placed ECO) | spares-1 | metal-4 (metal-only ECO) |
+| verdict | SIGNOFF PASS, released | SIGNOFF PASS, released | SIGNOFF PASS, recorded | SIGNOFF PASS, recorded |
 | setup WNS func ss / tt / ff (ns) | +0.728 / +2.732 / +3.255 | +0.730 / +2.727 / +3.251 | +0.499 / +2.565 / +3.166 | +0.499 / +2.560 / +3.163 |
 | hold WNS ss / tt / ff (ns) | +0.466 / +0.218 / +0.096 | +0.466 / +0.219 / +0.096 | +0.506 / +0.218 / +0.101 | +0.506 / +0.218 / +0.101 |
 | shift setup ss / tt / ff (ns) | +4.705 / +7.162 / +8.196 | +4.705 / +7.162 / +8.196 | +4.939 / +7.280 / +8.252 | +4.939 / +7.280 / +8.252 |
 | cells placed, cell area | 75,240, 554,190 um2 | +136 added, 60 removed | 76,194 (812 spares), 560,640 um2 | 0 added, moved, removed or resized |
-| ECO | | 136 added, 0 moved, 0 resized, 60 removed, 379 nets rerouted | | 0 added, 0 moved, 0 resized, 0 removed (frozen base_layers passes); 130 spares and 2 spare diodes used, 384 nets rerouted |
+| ECO | | 136 added, 0 moved, 0 resized, 60 removed, 379 nets rerouted | | 0 added, 0 moved, 0 resized, 0 removed (frozen base_layers passes); 130 spares and 2 spare diodes used, 393 nets rerouted |
 | power at tt, IR drop | 191.0 mW, 0.059% | 191.1 mW, 0.059% | 191.4 mW, 0.059% | 191.4 mW, 0.059% |
-| DRC, LVS | clean | clean | clean | DRC 3 m1.2 markers; LVS 3 shorts |
-| commit | 34718d4 | 34718d4 | a18cd13 (record) | 6facff5 (record) |
+| DRC, LVS | clean | clean | clean | clean |
+| commit | 34718d4 | 34718d4 | a18cd13 (record) | d6ce4e9 (record) |
 
 ![release 1.1 base revision](runs/6_final_spares.png)
 
@@ -96,7 +96,7 @@ Figures come from the revised level's sign-off of run eco-5, the ECO of route-4'
 Release 1.1: base revision with spare cells
 -------------------------------------------
 
-Figures come from the sign-off of run spares-1 (`signoff run signoff/huningue.toml -D variant=spares -j 7 --record` at commit 79b2ec5, 57 minutes, SIGNOFF PASS, 29 checks pass with the lock; its rows are in runs/signoff_spares.csv) unless the last column names another run. Record: runs/spares.rst. Every target of release 1.0 is kept.
+Figures come from the sign-off of run spares-1 (`signoff run signoff/huningue.toml -D variant=spares -j 7 --record` at commit 79b2ec5, 57 minutes, SIGNOFF PASS, 29 checks pass with the lock; its rows are in runs/signoff.csv) unless the last column names another run. Record: runs/spares.rst. Every target of release 1.0 is kept.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
@@ -117,46 +117,47 @@ Figures come from the sign-off of run spares-1 (`signoff run signoff/huningue.to
 Release 1.1: revised revision as a metal-only ECO
 -------------------------------------------------
 
-The revised revision of release 1.1 is run metal-3, the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`) on spares-1's final database, with the scripts of commit 6facff5. Figures come from its sign-off (`signoff run signoff/huningue_eco.toml -D variant=metal -D base=spares -j 12 --record`, started 18:33, 51 minutes, SIGNOFF FAIL: 27 checks pass, routing, DRC and LVS fail; its figures are in runs/signoff_metal.csv, not in runs/signoff.csv) unless the last column names another run. Record: runs/metal.rst.
+The revised revision of release 1.1 is run metal-4, the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`) on spares-1's final database, with the scripts of commit d6ce4e9 (its layout and timing steps are those of metal-3, whose scripts differ only in comments; the antenna step, which now ends with a route with the router free, and the finish ran again). Figures come from its sign-off (`signoff run signoff/huningue_eco.toml -D variant=metal -D base=spares -j 7 --record`, started 20:53, 52 minutes, SIGNOFF PASS: 30 checks pass with the lock; recorded in runs/signoff.csv) unless the last column names another run. Record: runs/metal.rst.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
-| bench on the revised RTL and on the ECO's final netlist | all runs pass | 15 of 15 on RTL, gatesim 24 of 24 | met | metal-3 sign-off |
-| coverage, mutants, equivalence and RTL match | as release 1.0 | pass | met | metal-3 sign-off |
-| metal only | no cell added, moved, removed or resized | 0 added, 0 moved, 0 removed, 0 resized; `[frozen]` with ports, pins, pin order, outline, clock tree and base_layers passes (6 of 6); 384 nets rerouted by the sign-off's count (699 in metal-1) | met | metal-3 sign-off |
-| ECO size | at most 200 cells added or moved | 0 | met | metal-3 sign-off |
-| new cells on spares | each new gate and register on a free spare of its function | 130 spares used (125 the exact cell, 5 a larger drive of the family); median 4.5 um from the ECO's own place and 8.7 um from eco-5's cell of the same name; 60 unused cells left in place; 17 pins rewired | met | metal-3 (the same spares as metal-1) |
-| setup, func and shift, every corner | no negative slack | worst +0.499 ns (func, ss); tt +2.560, ff +3.163; shift ss +4.939, tt +7.280, ff +8.252; TNS 0 | met | metal-3 sign-off |
-| hold, every mode and corner | no negative slack | worst +0.101 ns (ff); ss +0.506, tt +0.218 | met | metal-3 sign-off |
-| slew and capacitance | as the base revision | none over at any corner (electrical 19 of 19) | met | metal-3 sign-off |
-| antennas | none | 0 nets over the rule: after the layout step 3 nets that the patch changes (`head_data[0]`, `head_data[1]`, `weight_store/write_address[8]`), cleared by one more route, two spare diodes 82 and 98 um away and a last route | met | metal-3 sign-off, ECO antenna step |
-| routing | clean | 3 shorts (`head_data[1]`-`head_data[2]`, `clock_leaf_465_net`-`refill_port/net11596` on met1, `act_in[11]`-`act_in[20]` on met2) and 4 met1 spacing violations, left by the held route near the change | missed | metal-3 sign-off |
-| DRC, LVS | clean | LVS: the same 3 shorts; DRC 3 markers of m1.2 (met1 spacing 0.14 um) at two of the spacing spots (density rules not judged) | missed | metal-3 sign-off |
-| static IR drop, power | 3% per rail; power figure only | 0.059% (1.06 mV); 191.4 mW at tt | met | metal-3 sign-off |
-| die area | 5,510,000 to 5,630,000 um2 | 5,571,416 um2, the base revision's outline | met | metal-3 sign-off |
-| own checks on the revised layout | as release 1.0 | four-state reset passes on the revised RTL; scan shift 8 chains of 858 (chain list unchanged); insertion 2.655 / 1.512 / 1.040 ns at ss / tt / ff, skew 0.445 ns and clock-path slew 0.214 ns at ss; floorplan check 72 of 72 | met | metal-3, own checks with its sign-off's SPEF |
-| header take into csb0 and row ready | no gate level that matters | csb0 paths 0.34 to 0.82 ns slower than eco-5's (worst +2.670 ns against +3.042), at most one cell more; row ready within 0.08 ns | | `make header-paths`, eco-5 and metal-3 (flow SPEF) |
+| bench on the revised RTL and on the ECO's final netlist | all runs pass | 15 of 15 on RTL, gatesim 24 of 24 | met | metal-4 sign-off |
+| throughput, layer switch | 48.0 MACs/cycle; layer switch figure only | 48.0; 84 cycles for the two-layer stream (base revision 341) | met | metal-4 sign-off |
+| coverage, mutants, equivalence and RTL match | as release 1.0 | pass | met | metal-4 sign-off |
+| metal only | no cell added, moved, removed or resized | 0 added, 0 moved, 0 removed, 0 resized; `[frozen]` with ports, pins, pin order, outline, clock tree and base_layers passes (6 of 6); 393 nets rerouted by the sign-off's count (384 on metal-3, 699 on metal-1) | met | metal-4 sign-off |
+| ECO size | at most 200 cells added or moved | 0 | met | metal-4 sign-off |
+| new cells on spares | each new gate and register on a free spare of its function | 130 spares used (125 the exact cell, 5 a larger drive of the family); median 4.5 um from the ECO's own place and 8.7 um from eco-5's cell of the same name; 60 unused cells left in place; 17 pins rewired | met | metal-4 (the same spares as metal-1 and metal-3) |
+| setup, func and shift, every corner | no negative slack | worst +0.499 ns (func, ss); tt +2.560, ff +3.163; shift ss +4.939, tt +7.280, ff +8.252; TNS 0 | met | metal-4 sign-off |
+| hold, every mode and corner | no negative slack | worst +0.101 ns (ff); ss +0.506, tt +0.218 | met | metal-4 sign-off |
+| slew and capacitance | as the base revision | none over at any corner (electrical 19 of 19) | met | metal-4 sign-off |
+| antennas | none | 0 nets over the rule: after the layout step 3 nets that the patch changes (`head_data[0]`, `head_data[1]`, `weight_store/write_address[8]`), cleared by one more route, two spare diodes 82 and 98 um away and two more routes | met | metal-4 sign-off, ECO antenna step |
+| routing | clean | 0 violations, 0 shorts, 0 opens of 70,275 nets, nothing above met4; the held routes left 5, 4 and 0 router violations and the last route with the router free ended at 0 | met | metal-4 sign-off |
+| DRC, LVS | clean | DRC 0 markers (density rules not judged); LVS clean with the SRAMs as black boxes (metal-3: 3 shorts, 4 met1 spacing) | met | metal-4 sign-off |
+| static IR drop, power | 3% per rail; power figure only | 0.059% (1.06 mV); 191.4 mW at tt | met | metal-4 sign-off |
+| die area | 5,510,000 to 5,630,000 um2 | 5,571,416 um2, the base revision's outline | met | metal-4 sign-off |
+| own checks on the revised layout | as release 1.0 | four-state reset passes on the revised RTL; scan shift 8 chains of 858 (chain list unchanged); insertion 2.655 / 1.512 / 1.040 ns at ss / tt / ff, skew 0.445 ns and clock-path slew 0.214 ns at ss; critical paths on record (runs/critical_paths_metal.txt); floorplan check 72 of 72 | met | metal-4, own checks with its sign-off's SPEF |
+| header take into csb0 and row ready | no gate level that matters | csb0 paths 0.34 to 0.82 ns slower than eco-5's (worst +2.670 ns against +3.042), at most one cell more; row ready within 0.08 ns | | `make header-paths`, eco-5 and metal-4 (flow SPEF) |
 
 ![release 1.1 revised revision](runs/6_final_metal.png)
 
-Final database of run metal-3: the 130 spares that took the revised revision's new gates and registers, in the control region, and the two spare diodes that its antenna step joined (one in the control region, one in the array) are the black squares.
+Final database of run metal-4 (`scripts/layout_picture.py` with the spares that the ECO used and its two diodes marked; the file is byte for byte metal-3's picture, since no cell differs): the 130 spares that took the revised revision's new gates and registers, in the control region, and the two spare diodes that its antenna step joined (one in the control region, one in the array) are the black squares.
 
-The ECO routes the changed nets with every other wire held, in a session of its own from the patched design's DEF (`eco/held_scratch.tcl`), and copies their wires back (`eco/held_route.tcl`). In metal-1 the ECO's router moved the wires of nets that the patch does not change, and 22 of those broke the antenna rule. Most of the moves came from global routing, which removes the detailed wires of nets it routes again near the change (209 nets); their wires are now put back from copies. Nets whose wires lie within 0.5 um of a spare to be routed stay free, with guides over their own wires, so that the spares' pins keep an access.
+The ECO routes the changed nets with every other wire held, in a session of its own from the patched design's DEF (`eco/held_scratch.tcl`), and copies their wires back (`eco/held_route.tcl`). In metal-1 the ECO's router moved the wires of nets that the patch does not change, and 22 of those broke the antenna rule. Most of the moves came from global routing, which removes the detailed wires of nets it routes again near the change (209 nets); their wires are now put back from copies. Nets whose wires lie within 0.5 um of a spare to be routed stay free, with guides over their own wires, so that the spares' pins keep an access. The held routes can leave router violations between held and free wires (on metal-3 three of them were shorts at sign-off), so the ECO's antenna step ends with a route with the router free on the whole routed database; on metal-4 it started from 9 violations and ended at 0.
 
 The plan estimated 37,000 cells. The first synthesis gives 63,400 cells (0.42 mm2) because ABC's area script with no adder map builds carry trees for every adder, which the PE's 24-bit accumulate needs to fit the period; see runs/ for the measurement. The planned size in the specification is corrected to this count. The locked limits state 74,000 cells as the planned size, which is twice the requirement's estimate; the size check passes against it.
 
 The block is flat, so there is no hierarchy to time flat.
 
-Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass, its hand-off views written), and release 1.1's revised revision is a metal-only ECO that routes with every other wire held and closes the first attempt's antenna item (metal-3: 0 cells added, moved, removed or resized, no net over the antenna rule; its routing and LVS items are open). RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
+Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass, its hand-off views written), and release 1.1's revised revision is a metal-only ECO that routes with every other wire held and ends with a route with the router free, signed off on run metal-4 (SIGNOFF PASS, 30 checks: 0 cells added, moved, removed or resized, no net over the antenna rule, routing, DRC and LVS clean; its own checks pass); release 1.1 is the default build. RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Release 1.1's revised revision (run metal-3) fails routing and LVS on 3 shorts (`head_data[1]` with `head_data[2]` and `clock_leaf_465_net` with `refill_port/net11596` on met1, `act_in[11]` with `act_in[20]` on met2) and 4 met1 spacing violations that its held route left (signoff/pending), and DRC 3 m1.2 markers at two of the spacing spots. A last route with the router free on metal-3's routed database cleared all of them in a trial (9 router violations to 0, 12 nets with other wires, 0 nets over the antenna rule; a partial sign-off of that layout passes routing, antenna and frozen and LVS; DRC and timing were not run on it), and `eco/metal_antenna.tcl` now ends with it; no layout built with it has had a full sign-off. Release 1.1 is therefore neither released nor the default; its revised revision's hand-off views have not been written (the base revision's have, runs/spares.rst), and `make release` has not been run for it.
-- Release 1.1 was not built by one uninterrupted `make signoff` from a clean checkout: spares-1 started from route-4's global placement, and its later steps, metal-3's and both sign-offs ran as the Makefile runs them, step by step. A clean-checkout build takes about four and a half hours, longer than the time left in the session.
+- Release 1.1 is not released: `make release` (`--release` on both levels against runs/signoff.csv) has not been run at this commit, and the revised revision's hand-off views have not been written (the base revision's have, runs/spares.rst).
+- Release 1.1's recorded figures were not made by one uninterrupted `make signoff` from a clean checkout: spares-1 started from route-4's global placement, and its later steps, metal-4's and both sign-offs ran as the Makefile runs them, step by step (metal-4 reused metal-3's layout and timing steps, whose scripts differ from commit d6ce4e9's only in comments). A clean-checkout `make -k -j 2 signoff` of release 1.1 at commit d6ce4e9 was started at 20:12 and has not finished at this commit.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 30 minutes, not the 20 that were aimed at: global placement alone takes most of it. At commit a18cd13 a clean-checkout run with an empty HOME passed in 30 minutes (1,804 s) beside the metal ECO's runs; alone at commit 37a5f40 it took 21 minutes.
 
-Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, and the two that the metal ECO joined are 82 and 98 um from their gates; the metal ECO's held route left 27 router violations between held and free wires on metal-3, three of them shorts at sign-off, so the antenna step now ends with a route with the router free, which moves the wires near them (12 nets in its trial); the held route lets the router move 133 free nets beside the spares and costs about 30 minutes a route; the header take into the activation SRAMs' csb0 pins is up to 0.82 ns slower on the spares than in eco-5; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
+Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, and the two that the metal ECO joined are 82 and 98 um from their gates; the metal ECO's held routes leave router violations between held and free wires (27 on metal-3's layout step, three of them shorts at its sign-off), so the antenna step ends with a route with the router free, which moves the wires near them (266 nets have other wires than on spares-1 in metal-4, 257 in metal-3); the held route lets the router move 133 free nets beside the spares and costs about 30 minutes a route; the header take into the activation SRAMs' csb0 pins is up to 0.82 ns slower on the spares than in eco-5; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
 Using it
 --------
@@ -169,9 +170,9 @@ The test command, which CI runs:
 
 It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 37a5f40 passed in 21 minutes (1,263 s) with no other run on the build machine, and one at commit a18cd13 (later commits change only records, documents and the pending list) in 30 minutes (1,804 s) beside the metal ECO's runs. CI takes 21 to 25 minutes, not the 20 that were aimed at: global placement alone takes 15 minutes of it (21 with other runs beside it).
 
-`make signoff` builds the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. At release 1.0's commit (34718d4, tag release-1.0) the revised layout's checks copied the revised RTL again while that level's sign-off could still be reading it, so release 1.0 is rebuilt from a clean checkout of that commit with `make -k -j 1 signoff`; from commit 0ac1fae on, `make -k -j 2 signoff` builds the same design without that race. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10; the ECO took 75 minutes at 4 threads (eco-4; its timing, antenna and finish steps 41 minutes in eco-5) and the revised level's sign-off 49 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
+`make signoff` builds release 1.1 (flow variant `spares` and ECO variant `metal`): the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. At release 1.0's commit (34718d4, tag release-1.0) the revised layout's checks copied the revised RTL again while that level's sign-off could still be reading it, so release 1.0 is rebuilt from a clean checkout of that commit with `make -k -j 1 signoff`; from commit 0ac1fae on, `make -k -j 2 signoff` builds the same design without that race. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10; the ECO took 75 minutes at 4 threads (eco-4; its timing, antenna and finish steps 41 minutes in eco-5) and the revised level's sign-off 49 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
-Release 1.1 is built by the same targets with its variants named: `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` runs flow variant `spares` (the base flow with `flow/spares.tcl` after global placement and one more repair pass after the antenna rounds), its sign-off with `-D variant=spares`, the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`) and the revised level's sign-off with `-D variant=metal -D base=spares`, which includes `signoff/huningue_eco_metal.toml` in place of release 1.0's `signoff/huningue_eco_eco.toml`. `make release` and `make handoff` take the same two variables. Both sign-offs record into runs/signoff.csv; release 1.1's two levels were each recorded once (runs/signoff_spares.csv holds those rows), and runs/signoff.csv keeps release 1.0's until release 1.1 becomes the default. Release 1.1 was not built by one uninterrupted `make signoff`: spares-1 started from route-4's global placement, whose inputs are unchanged, and its steps and metal-1's ran by hand as the Makefile runs them (runs/spares.rst, runs/metal.rst). A clean-checkout build takes about four and a half hours. The metal ECO's layout, timing and antenna steps took 44 minutes at 4 threads on metal-3 (four held routes), and its level's sign-off 51 minutes at 12 threads.
+Release 1.1 is the default of every target: flow variant `spares` (the base flow with `flow/spares.tcl` after global placement and one more repair pass after the antenna rounds), its sign-off (`signoff/huningue.toml`, variant `spares`), the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`) and the revised level's sign-off (`signoff/huningue_eco.toml`, variant `metal` on base `spares`, which includes `signoff/huningue_eco_metal.toml`). Release 1.0's design is built by the same targets with `FLOW_VARIANT=base ECO_VARIANT=eco` (its revised level then includes `signoff/huningue_eco_eco.toml`; give the sign-off `-D variant=base` and `-D variant=eco -D base=base`), or from its tag; its recorded figures are in runs/signoff_1.0.csv, and `make release` compares with runs/signoff.csv, which holds release 1.1's. Release 1.1's figures were recorded step by step, not by one `make signoff`: spares-1 started from route-4's global placement, whose inputs are unchanged, and its steps and metal-4's ran as the Makefile runs them (runs/spares.rst, runs/metal.rst). The metal ECO's layout, timing and antenna steps took 44 minutes at 4 threads on metal-3 (four held routes); metal-4's antenna step (three held routes and the last route) 35 minutes and the finish and GDS 6; the revised level's sign-off 52 minutes at 7 threads.
 
 `make critical-paths` writes the worst paths at sign-off (the five worst setup groups in func at ss, the worst hold path at ff, and the worst path of each port group in both modes) from the sign-off's SPEF, one corner per session; make signoff runs it for both levels.
 
