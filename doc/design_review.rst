@@ -191,4 +191,4 @@ The plan for release 1.1 (spare cells in the base revision, and the revised revi
    * - S8
      - ``--release`` refuses any open item, so a release with an item still open cannot be made with ``make release``.
      - Release 1.1 becomes the default build only when both of its levels give SIGNOFF PASS; otherwise it ships as a variant from its recorded runs and release 1.0 stays the default.
-     - README, release record
+     - README, release record (runs/release.rst): both levels of release 1.1 passed (spares-1, metal-4) before it became the default at commit b432407, and ``--release`` passed on both there

@@ -7,9 +7,9 @@ Huningue-SSA goes to chip integration as a hard block: one flat sky130hd layout 
 
     make handoff
 
-which writes the base revision's views into ``build/handoff/base/``, from the flow variant ``FLOW_VARIANT`` (``base`` by default).
+which writes the base revision's views into ``build/handoff/base/``, from the flow variant ``FLOW_VARIANT`` (``spares`` by default, release 1.1; ``base`` for release 1.0).
 
-The revised revision's views go into ``build/handoff/eco/``, from the ECO's variant ``eco``. Both sets have been written from the signed-off databases, the base revision's from run route-4 and the revised revision's from run eco-5, in 7 minutes each; the integration note says how the two sets differ.
+The revised revision's views go into ``build/handoff/eco/``, from the ECO's variant ``ECO_VARIANT`` (``metal`` by default, release 1.1; ``eco`` for release 1.0). Each set has been written from its signed-off database: release 1.0's from runs route-4 and eco-5 (7 minutes each), release 1.1's from runs spares-1 and metal-4 (3 and 6 minutes, into build/handoff-1.1); the integration note says how the sets differ.
 
 ``HANDOFF_REVISION=base`` or ``HANDOFF_REVISION=eco`` narrows any hand-off target to one revision, and ``HANDOFF`` moves the folder. Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-liberty``, ``handoff-netlist``, ``handoff-spef``, ``handoff-sdc`` and ``handoff-pins``. A missing or outdated database is built first, through the flow for the base revision and through the ECO's layout steps for the revised one. Each openroad session is started with four threads (``HANDOFF_THREADS``), and its log goes to the ``work`` folder beside the views, with the constraints that the timing models were made from.
 

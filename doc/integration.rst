@@ -264,7 +264,7 @@ Its hand-off views were compared with the base revision's: the LEF is the same, 
 Release 1.1: spare cells and the metal-only revision
 ----------------------------------------------------
 
-Release 1.1 gives the base revision spare cells, so that the revised revision, or a later fix, can be made in metal and via layers only once the base masks are made. The outline, pins, pin order, power grid and port budgets are those of release 1.0. The revised revision of release 1.1 adds, moves, removes and resizes no cell: its new gates and registers are spares of the base database, rewired. Both levels of release 1.1 give SIGNOFF PASS: the base revision on run spares-1, the revised revision on run metal-4. Release 1.1 is the project's default build; it is released when ``make release`` passes on both levels, which the README states. The hand-off views of release 1.1's base revision are written (``make handoff HANDOFF_REVISION=base``); its LEF equals release 1.0's but for the antenna figures, and its pin order is release 1.0's. The revised revision's views have not been written yet.
+Release 1.1 gives the base revision spare cells, so that the revised revision, or a later fix, can be made in metal and via layers only once the base masks are made. The outline, pins, pin order, power grid and port budgets are those of release 1.0. The revised revision of release 1.1 adds, moves, removes and resizes no cell: its new gates and registers are spares of the base database, rewired. Both levels of release 1.1 give SIGNOFF PASS: the base revision on run spares-1, the revised revision on run metal-4. Release 1.1 is the project's default build and is released (``--release`` on both levels at commit b432407). The hand-off views of both its revisions are written (``make handoff``): the base revision's LEF equals release 1.0's but for the antenna figures, the revised revision's LEF is identical to the base revision's, and both pin orders are release 1.0's.
 
 Spares are named ``spare_KIND_N`` (``spare_nand2_1_12``), and their tie cells ``spare_tie_N`` with nets ``spare_tie_N_lo`` and ``spare_tie_N_hi``. Every spare gate input, and every spare diode, is on the low net of the tie cell of its 20 um bin. A spare flip-flop has its data on a low net, its reset or set on a high net, its clock on the clock net of the register before it in its chain, and its scan pins in that chain. Outputs of spare gates are open. Spare gates and tie cells are ``dont_touch``, and every spare is fixed in place. ``build/flow/results/sky130hd/huningue/spares/spares.txt`` lists each spare with its kind, place and region, and ``scripts/spare_map.py`` turns it into the table below.
 

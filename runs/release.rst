@@ -1,5 +1,92 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Both levels ran with ``--release`` (nothing may be open, and the main figures must lie within 2% of the recorded ones in runs/signoff.csv) in the build folder that made spares-1 and metal-4, at commit b432407, the commit that records metal-4 and makes release 1.1 the default build. The two commands of ``make release`` were started side by side by hand, each at 5 threads, beside the CI run of the same commit and a clean-checkout build: ``signoff run signoff/huningue.toml -j 5 --release`` (21:52 to 22:50) and ``signoff run signoff/huningue_eco.toml -j 5 --release`` (21:52 to 22:52). Both give SIGNOFF PASS with the lock.
+
+Base revision (spares-1)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        15 of 15 items passed, 38 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  coverage     3 of 3 items passed, 43 s
+    PASS  structure    7 of 7 items passed, 97 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  crossings    4 of 4 items passed, 263 s
+    PASS  antenna      1 of 1 items passed, 408 s
+    PASS  grid         7 of 7 items passed, 499 s
+    PASS  placement    4 of 4 items passed, 524 s
+    PASS  rtl          6 of 6 items passed, 625 s
+    PASS  parasitics   3 of 3 items passed, 788 s
+    PASS  electrical   19 of 19 items passed, 788 s
+    PASS  slack        45 of 45 items passed, 790 s
+    PASS  corners      12 of 12 items passed, 791 s
+    PASS  macros       11 of 11 items passed, 1111 s
+    PASS  exceptions   3 of 3 items passed, 1130 s
+    PASS  constrained  19 of 19 items passed, 1131 s
+    PASS  clocks       10 of 10 items passed, 1131 s
+    PASS  sdc          20 of 20 items passed, 1132 s
+    PASS  power        3 of 3 items passed, 1245 s
+    PASS  routing      6 of 6 items passed, 1346 s
+    PASS  gatesim      24 of 24 items passed, 1456 s
+    PASS  ir           2 of 2 items passed, 1555 s
+    PASS  mutants      2 of 2 items passed, 1695 s
+    PASS  lvs          11 of 11 items passed, 2256 s
+    PASS  drc          3 of 3 items passed, 3473 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS huningue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Revised revision (metal-4, metal-only ECO on spares-1)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        15 of 15 items passed, 40 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  coverage     3 of 3 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 122 s
+    PASS  crossings    4 of 4 items passed, 301 s
+    PASS  equiv        6 of 6 items passed, 524 s
+    PASS  grid         7 of 7 items passed, 554 s
+    PASS  antenna      1 of 1 items passed, 686 s
+    PASS  placement    4 of 4 items passed, 832 s
+    PASS  frozen       6 of 6 items passed, 838 s
+    PASS  rtl          6 of 6 items passed, 938 s
+    PASS  parasitics   3 of 3 items passed, 979 s
+    PASS  electrical   19 of 19 items passed, 980 s
+    PASS  slack        45 of 45 items passed, 982 s
+    PASS  corners      12 of 12 items passed, 983 s
+    PASS  macros       11 of 11 items passed, 1023 s
+    PASS  power        3 of 3 items passed, 1168 s
+    PASS  exceptions   3 of 3 items passed, 1251 s
+    PASS  constrained  19 of 19 items passed, 1253 s
+    PASS  gatesim      24 of 24 items passed, 1256 s
+    PASS  clocks       10 of 10 items passed, 1256 s
+    PASS  sdc          20 of 20 items passed, 1257 s
+    PASS  routing      6 of 6 items passed, 1359 s
+    PASS  ir           2 of 2 items passed, 1559 s
+    PASS  mutants      2 of 2 items passed, 1594 s
+    PASS  lvs          11 of 11 items passed, 2325 s
+    PASS  drc          3 of 3 items passed, 3552 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS huningue_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Hand-off views of the revised revision: ``make -k -j 1 handoff HANDOFF_REVISION=eco HANDOFF=build/handoff-1.1`` (with ``-o`` on metal-4's final database and GDS) wrote every view in 6 minutes. Its LEF is identical to release 1.1's base LEF (81 ``ANTENNAGATEAREA`` and 114 ``ANTENNADIFFAREA`` figures), and its pin order file equals the base revision's but for its comment line (the database it was read from). Each timing model's session reports 953 unannotated drivers (1,062 on spares-1, where the list was read: pins without a net); the list was not read again for metal-4.
+
 Release 1.0
-===========
+-----------
+
 
 Both levels ran with ``--release`` (the release bars: nothing may be open, and the main figures must lie within 2% of the recorded ones in runs/signoff.csv) in the clean checkout that built route-4 and eco-5, at commit 34718d4, the commit that records eco-5. The two commands of ``make release`` were started by hand side by side: ``signoff run signoff/huningue_eco.toml -j 8 --release`` (04:02 to 04:51) and ``signoff run signoff/huningue.toml -j 6 --release`` (04:04 to 04:51). An earlier base release run at commit 295a6d1, whose base-level inputs are the same, also passed (29 checks).
 

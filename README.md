@@ -12,14 +12,14 @@ The block ships in two revisions. The base revision is the frozen RTL through th
 Releases
 --------
 
-Release 1.1 is the default build from the commit that records run metal-4's sign-off on: `make signoff` builds it, and runs/signoff.csv holds its recorded figures (release 1.0's are kept in runs/signoff_1.0.csv). It gives the base revision spare cells, so that the revised revision can be made as a metal-only ECO once the base masks exist: flow variant `spares` (base revision) and ECO variant `metal` (revised revision). Both of its levels give SIGNOFF PASS with `--record`: the base revision on run spares-1 (29 checks pass with the lock), the revised revision on run metal-4 (30 checks pass with the lock; 0 cells added, moved, removed or resized). Release 1.1 is **not released yet** at this commit: `make release` (`--release` on both levels) has not been run on it.
+Release 1.1 is the default build from commit b432407 on: `make signoff` builds it, and runs/signoff.csv holds its recorded figures (release 1.0's are kept in runs/signoff_1.0.csv). It gives the base revision spare cells, so that the revised revision can be made as a metal-only ECO once the base masks exist: flow variant `spares` (base revision) and ECO variant `metal` (revised revision). Both of its levels give SIGNOFF PASS with `--record`: the base revision on run spares-1 (29 checks pass with the lock), the revised revision on run metal-4 (30 checks pass with the lock; 0 cells added, moved, removed or resized). Release 1.1 is **released**: `signoff run --release` on each level gives SIGNOFF PASS at commit b432407 (tag release-1.1; base 30 checks pass, revised 31, lock included; runs/release.rst), and the hand-off views of both revisions are written.
 
 Release 1.0 is the signed-off, released design: both levels give SIGNOFF PASS with `--release` at commit 34718d4 (tag release-1.0, runs/release.rst). Its revised revision is a placed ECO (`make eco-layout`) that adds and removes cells. It is built with `FLOW_VARIANT=base ECO_VARIANT=eco`, or from its tag.
 
 | | release 1.0 base | release 1.0 revised | release 1.1 base | release 1.1 revised |
 |---|---|---|---|---|
 | run | route-4 | eco-5 (placed ECO) | spares-1 | metal-4 (metal-only ECO) |
-| verdict | SIGNOFF PASS, released | SIGNOFF PASS, released | SIGNOFF PASS, recorded | SIGNOFF PASS, recorded |
+| verdict | SIGNOFF PASS, released | SIGNOFF PASS, released | SIGNOFF PASS, released | SIGNOFF PASS, released |
 | setup WNS func ss / tt / ff (ns) | +0.728 / +2.732 / +3.255 | +0.730 / +2.727 / +3.251 | +0.499 / +2.565 / +3.166 | +0.499 / +2.560 / +3.163 |
 | hold WNS ss / tt / ff (ns) | +0.466 / +0.218 / +0.096 | +0.466 / +0.219 / +0.096 | +0.506 / +0.218 / +0.101 | +0.506 / +0.218 / +0.101 |
 | shift setup ss / tt / ff (ns) | +4.705 / +7.162 / +8.196 | +4.705 / +7.162 / +8.196 | +4.939 / +7.280 / +8.252 | +4.939 / +7.280 / +8.252 |
@@ -27,7 +27,7 @@ Release 1.0 is the signed-off, released design: both levels give SIGNOFF PASS wi
 | ECO | | 136 added, 0 moved, 0 resized, 60 removed, 379 nets rerouted | | 0 added, 0 moved, 0 resized, 0 removed (frozen base_layers passes); 130 spares and 2 spare diodes used, 393 nets rerouted |
 | power at tt, IR drop | 191.0 mW, 0.059% | 191.1 mW, 0.059% | 191.4 mW, 0.059% | 191.4 mW, 0.059% |
 | DRC, LVS | clean | clean | clean | clean |
-| commit | 34718d4 | 34718d4 | a18cd13 (record) | d6ce4e9 (record) |
+| commit | 34718d4 | 34718d4 | a18cd13 (record), b432407 (release) | d6ce4e9 (record), b432407 (release) |
 
 ![release 1.1 base revision](runs/6_final_spares.png)
 
@@ -148,14 +148,13 @@ The plan estimated 37,000 cells. The first synthesis gives 63,400 cells (0.42 mm
 
 The block is flat, so there is no hierarchy to time flat.
 
-Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass, its hand-off views written), and release 1.1's revised revision is a metal-only ECO that routes with every other wire held and ends with a route with the router free, signed off on run metal-4 (SIGNOFF PASS, 30 checks: 0 cells added, moved, removed or resized, no net over the antenna rule, routing, DRC and LVS clean; its own checks pass); release 1.1 is the default build. RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
+Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass, its hand-off views written), and release 1.1's revised revision is a metal-only ECO that routes with every other wire held and ends with a route with the router free, signed off on run metal-4 (SIGNOFF PASS, 30 checks: 0 cells added, moved, removed or resized, no net over the antenna rule, routing, DRC and LVS clean; its own checks pass); release 1.1 is the default build and is released (`--release` on both levels at commit b432407, runs/release.rst), with the hand-off views of both its revisions. RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Release 1.1 is not released: `make release` (`--release` on both levels against runs/signoff.csv) has not been run at this commit, and the revised revision's hand-off views have not been written (the base revision's have, runs/spares.rst).
 - Release 1.1's recorded figures were not made by one uninterrupted `make signoff` from a clean checkout: spares-1 started from route-4's global placement, and its later steps, metal-4's and both sign-offs ran as the Makefile runs them, step by step (metal-4 reused metal-3's layout and timing steps, whose scripts differ from commit d6ce4e9's only in comments). A clean-checkout `make -k -j 2 signoff` of release 1.1 at commit d6ce4e9 was started at 20:12 and has not finished at this commit.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
-- CI takes 21 to 30 minutes, not the 20 that were aimed at: global placement alone takes most of it. At commit a18cd13 a clean-checkout run with an empty HOME passed in 30 minutes (1,804 s) beside the metal ECO's runs; alone at commit 37a5f40 it took 21 minutes.
+- CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With release 1.1 the default, CI's layout part is flow variant `spares`, which adds the revised revision's synthesis (2 minutes) and the spare cells' step (1 minute) to global placement. At commit b432407 a clean-checkout run with an empty HOME passed in 40 minutes (2,419 s) beside both release runs and a clean-checkout build; at commit a18cd13 (release 1.0 the default) one passed in 30 minutes beside the metal ECO's runs, and alone at commit 37a5f40 one took 21 minutes.
 
 Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, and the two that the metal ECO joined are 82 and 98 um from their gates; the metal ECO's held routes leave router violations between held and free wires (27 on metal-3's layout step, three of them shorts at its sign-off), so the antenna step ends with a route with the router free, which moves the wires near them (266 nets have other wires than on spares-1 in metal-4, 257 in metal-3); the held route lets the router move 133 free nets beside the spares and costs about 30 minutes a route; the header take into the activation SRAMs' csb0 pins is up to 0.82 ns slower on the spares than in eco-5; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
@@ -168,7 +167,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 37a5f40 passed in 21 minutes (1,263 s) with no other run on the build machine, and one at commit a18cd13 (later commits change only records, documents and the pending list) in 30 minutes (1,804 s) beside the metal ECO's runs. CI takes 21 to 25 minutes, not the 20 that were aimed at: global placement alone takes 15 minutes of it (21 with other runs beside it).
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement (flow variant `spares`, with its spare cells) with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit b432407 (release 1.1 the default; later commits change only records and documents) passed in 40 minutes (2,419 s) beside both release runs and a clean-checkout build; with release 1.0 the default, one at commit 37a5f40 passed in 21 minutes (1,263 s) with no other run on the build machine. Global placement takes most of CI: 15 minutes of it alone, 18 of it (20:15 to 20:33) in a clean-checkout build beside other runs.
 
 `make signoff` builds release 1.1 (flow variant `spares` and ECO variant `metal`): the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. At release 1.0's commit (34718d4, tag release-1.0) the revised layout's checks copied the revised RTL again while that level's sign-off could still be reading it, so release 1.0 is rebuilt from a clean checkout of that commit with `make -k -j 1 signoff`; from commit 0ac1fae on, `make -k -j 2 signoff` builds the same design without that race. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10; the ECO took 75 minutes at 4 threads (eco-4; its timing, antenna and finish steps 41 minutes in eco-5) and the revised level's sign-off 49 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
