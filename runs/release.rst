@@ -84,6 +84,16 @@ Revised revision (metal-4, metal-only ECO on spares-1)::
 
 Hand-off views of the revised revision: ``make -k -j 1 handoff HANDOFF_REVISION=eco HANDOFF=build/handoff-1.1`` (with ``-o`` on metal-4's final database and GDS) wrote every view in 6 minutes. Its LEF is identical to release 1.1's base LEF (81 ``ANTENNAGATEAREA`` and 114 ``ANTENNADIFFAREA`` figures), and its pin order file equals the base revision's but for its comment line (the database it was read from). Each timing model's session reports 953 unannotated drivers (1,062 on spares-1, where the list was read: pins without a net); the list was not read again for metal-4.
 
+Release 1.1 from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean checkout of commit d6ce4e9 with an empty build folder and the lock beside it ran ``make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal`` on the 15-core build machine without a restart: 20:12 to 01:01, 4 hours 48 minutes, exit 0, beside metal-4's antenna step and sign-off, the release runs and a CI run for its first three hours. Commit d6ce4e9 builds the same design as the release commit b432407: b432407 changes only the default variables (Makefile, ``mk/eco_flow.mk``, the two sign-off configurations' ``[vars]``), records, documents and the pending list.
+
+- Base revision: ``signoff run signoff/huningue.toml -D variant=spares -j 8 --record`` gives SIGNOFF PASS (29 checks pass, lock included; DRC 0, LVS clean). Its flow repeats spares-1 to the digit where the logs were compared (detailed routing 3,798,122 um and 497,330 vias; the repair round's slack lines), and its 16 recorded figures equal the committed ones. Own checks: the mutant proofs (two proved, their two negative checks fail as they must), XCHECK PASS, SCAN SHIFT PASS (8 chains of 858), CLOCK REPORT PASS (insertion 2.655 / 1.512 / 1.040 ns at ss / tt / ff), CRITICAL PATHS PASS, floorplan check 72 of 72.
+- Revised revision: ``signoff run signoff/huningue_eco.toml -D variant=metal -D base=spares -j 8 --record`` gives SIGNOFF PASS (30 checks pass, lock included; DRC 0, LVS clean, frozen base_layers 0 cells added, moved, removed or resized, 387 nets rerouted). Its 17 recorded figures equal the committed ones but the wire length (3.80094e+06 against metal-4's 3.80096e+06 um). Own checks: XCHECK PASS on the revised RTL, SCAN SHIFT PASS (8 chains of 858), CLOCK REPORT PASS (2.656 / 1.512 / 1.040 ns, skew 0.446 ns at ss), CRITICAL PATHS PASS, floorplan check 72 of 72.
+
+The metal ECO does not repeat metal-4 exactly: the layout step's held route left 26 router violations where metal-3's left 27 (metal-3 ran in a variant folder named ``metalb``; the cause of the difference was not found), and the antenna step then found 5 nets over the rule where metal-4 found 3 (``weight_store/read_pointer[1]`` and ``net10263`` as well) and joined a third spare diode (``spare_diode_2_312``, 40.5 um from its gate) beside metal-4's two; its last route ended with 0 violations and no net over the rule. Setup at tt and ff is within 5 ps of metal-4's (+2.565 and +3.165 ns), ss setup and every hold figure are equal. The released revision and its hand-off views are metal-4's.
+
 Release 1.0
 -----------
 

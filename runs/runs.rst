@@ -326,3 +326,13 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 0 (DRC deck), LVS clean
      - no cell added, moved, removed or resized
      - SIGNOFF PASS (recorded in runs/signoff.csv, 30 checks pass with the lock); 0 cells added, moved, removed or resized, 393 nets rerouted; 130 spares and 2 spare diodes used; the last route took 9 router violations to 0; record metal.rst
+   * - clean-1.1
+     - d6ce4e9, clean checkout, empty build folder, ``make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal``
+     - both levels of release 1.1 from one make, 4 h 48 min without a restart
+     - +0.499
+     - 0
+     - +0.101
+     - 0
+     - 0 (DRC deck), LVS clean, both levels
+     - base 560,640 (as spares-1); revised 0 cells added, moved, removed or resized
+     - SIGNOFF PASS on both levels (29 and 30 checks with the lock), own checks pass; recorded figures equal the committed ones but the revised wire length (3.80094e+06 against 3.80096e+06 um); its metal ECO joined a third spare diode; record release.rst

@@ -152,7 +152,7 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 
 Open:
 
-- Release 1.1's recorded figures were not made by one uninterrupted `make signoff` from a clean checkout: spares-1 started from route-4's global placement, and its later steps, metal-4's and both sign-offs ran as the Makefile runs them, step by step (metal-4 reused metal-3's layout and timing steps, whose scripts differ from commit d6ce4e9's only in comments). A clean-checkout `make -k -j 2 signoff` of release 1.1 at commit d6ce4e9 was started at 20:12 and has not finished at this commit.
+- Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. Neither `make release` nor the hand-off was run in that checkout.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With release 1.1 the default, CI's layout part is flow variant `spares`, which adds the revised revision's synthesis (2 minutes) and the spare cells' step (1 minute) to global placement. At commit b432407 a clean-checkout run with an empty HOME passed in 40 minutes (2,419 s) beside both release runs and a clean-checkout build; at commit a18cd13 (release 1.0 the default) one passed in 30 minutes beside the metal ECO's runs, and alone at commit 37a5f40 one took 21 minutes.
 
@@ -171,7 +171,7 @@ It runs the model's self-tests (base and revised), the revised RTL's lint, the f
 
 `make signoff` builds release 1.1 (flow variant `spares` and ECO variant `metal`): the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. At release 1.0's commit (34718d4, tag release-1.0) the revised layout's checks copied the revised RTL again while that level's sign-off could still be reading it, so release 1.0 is rebuilt from a clean checkout of that commit with `make -k -j 1 signoff`; from commit 0ac1fae on, `make -k -j 2 signoff` builds the same design without that race. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10; the ECO took 75 minutes at 4 threads (eco-4; its timing, antenna and finish steps 41 minutes in eco-5) and the revised level's sign-off 49 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
-Release 1.1 is the default of every target: flow variant `spares` (the base flow with `flow/spares.tcl` after global placement and one more repair pass after the antenna rounds), its sign-off (`signoff/huningue.toml`, variant `spares`), the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`) and the revised level's sign-off (`signoff/huningue_eco.toml`, variant `metal` on base `spares`, which includes `signoff/huningue_eco_metal.toml`). Release 1.0's design is built by the same targets with `FLOW_VARIANT=base ECO_VARIANT=eco` (its revised level then includes `signoff/huningue_eco_eco.toml`; give the sign-off `-D variant=base` and `-D variant=eco -D base=base`), or from its tag; its recorded figures are in runs/signoff_1.0.csv, and `make release` compares with runs/signoff.csv, which holds release 1.1's. Release 1.1's figures were recorded step by step, not by one `make signoff`: spares-1 started from route-4's global placement, whose inputs are unchanged, and its steps and metal-4's ran as the Makefile runs them (runs/spares.rst, runs/metal.rst). The metal ECO's layout, timing and antenna steps took 44 minutes at 4 threads on metal-3 (four held routes); metal-4's antenna step (three held routes and the last route) 35 minutes and the finish and GDS 6; the revised level's sign-off 52 minutes at 7 threads.
+Release 1.1 is the default of every target: flow variant `spares` (the base flow with `flow/spares.tcl` after global placement and one more repair pass after the antenna rounds), its sign-off (`signoff/huningue.toml`, variant `spares`), the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`) and the revised level's sign-off (`signoff/huningue_eco.toml`, variant `metal` on base `spares`, which includes `signoff/huningue_eco_metal.toml`). Release 1.0's design is built by the same targets with `FLOW_VARIANT=base ECO_VARIANT=eco` (its revised level then includes `signoff/huningue_eco_eco.toml`; give the sign-off `-D variant=base` and `-D variant=eco -D base=base`), or from its tag; its recorded figures are in runs/signoff_1.0.csv, and `make release` compares with runs/signoff.csv, which holds release 1.1's. Release 1.1's figures were recorded step by step, not by one `make signoff`: spares-1 started from route-4's global placement, whose inputs are unchanged, and its steps and metal-4's ran as the Makefile runs them (runs/spares.rst, runs/metal.rst). The metal ECO's layout, timing and antenna steps took 44 minutes at 4 threads on metal-3 (four held routes); metal-4's antenna step (three held routes and the last route) 35 minutes and the finish and GDS 6; the revised level's sign-off 52 minutes at 7 threads. A clean-checkout `make -k -j 2 signoff` of release 1.1 took 4 hours 48 minutes on the 15-core build machine, beside other runs for its first three hours (runs/release.rst).
 
 `make critical-paths` writes the worst paths at sign-off (the five worst setup groups in func at ss, the worst hold path at ff, and the worst path of each port group in both modes) from the sign-off's SPEF, one corner per session; make signoff runs it for both levels.
 
