@@ -94,6 +94,8 @@ A clean checkout of commit d6ce4e9 with an empty build folder and the lock besid
 
 The metal ECO does not repeat metal-4 exactly: the layout step's held route left 26 router violations where metal-3's left 27 (metal-3 ran in a variant folder named ``metalb``; the cause of the difference was not found), and the antenna step then found 5 nets over the rule where metal-4 found 3 (``weight_store/read_pointer[1]`` and ``net10263`` as well) and joined a third spare diode (``spare_diode_2_312``, 40.5 um from its gate) beside metal-4's two; its last route ended with 0 violations and no net over the rule. Setup at tt and ff is within 5 ps of metal-4's (+2.565 and +3.165 ns), ss setup and every hold figure are equal. The released revision and its hand-off views are metal-4's.
 
+The same checkout, brought to commit 35c8a31 (release 1.1 the default; runs/signoff.csv with the committed figures, the checkout's own recorded copy set aside), then ran both commands of ``make release`` side by side at 7 threads each, 01:01 to 01:55: ``signoff run signoff/huningue.toml -j 7 --release`` gives SIGNOFF PASS (30 checks pass, lock and record included) and ``signoff run signoff/huningue_eco.toml -j 7 --release`` gives SIGNOFF PASS (31 checks pass, frozen, lock and record included), so the layouts of the clean build, the third diode included, are within the release bars of the committed figures. No hand-off views were written in that checkout.
+
 Release 1.0
 -----------
 

@@ -152,7 +152,7 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 
 Open:
 
-- Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. Neither `make release` nor the hand-off was run in that checkout.
+- Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With release 1.1 the default, CI's layout part is flow variant `spares`, which adds the revised revision's synthesis (2 minutes) and the spare cells' step (1 minute) to global placement. At commit b432407 a clean-checkout run with an empty HOME passed in 40 minutes (2,419 s) beside both release runs and a clean-checkout build; at commit a18cd13 (release 1.0 the default) one passed in 30 minutes beside the metal ECO's runs, and alone at commit 37a5f40 one took 21 minutes.
 
