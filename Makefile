@@ -1,9 +1,20 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-# Release 1.1 is the default: flow variant spares (the base revision with spare cells) and, in
-# mk/eco_flow.mk, ECO variant metal. FLOW_VARIANT=base ECO_VARIANT=eco builds release 1.0's design.
+# Release 1.1's flow is the default: flow variant spares (the base revision with spare cells) and,
+# in mk/eco_flow.mk, ECO variant metal. FLOW_VARIANT=grade83 builds the 83.3 MHz grade (release 2.0)
+# with ECO variant metal83, and FLOW_VARIANT=base ECO_VARIANT=eco release 1.0's design.
 FLOW_VARIANT ?= spares
 export TMPDIR = /tmp
+
+# VARIANTS
+# The grade's variants run the functional clock at 12.0 ns and are signed off as levels huningue_83
+# and huningue_83_eco. Every session that reads the SDC without a mode's period of its own (flow,
+# clock report, hand-off views) takes FUNC_PERIOD_NS, and scan shift stays at 40 ns.
+GRADE_VARIANTS = grade83 metal83
+SPARE_VARIANTS = spares grade83
+export FUNC_PERIOD_NS = $(if $(filter $(GRADE_VARIANTS),$(FLOW_VARIANT)),12.0,13.333)
+BASE_LEVEL = $(if $(filter $(GRADE_VARIANTS),$(FLOW_VARIANT)),huningue_83,huningue)
+ECO_LEVEL = $(BASE_LEVEL)_eco
 
 WORK = build/flow
 RESULTS = $(WORK)/results/sky130hd/huningue/$(FLOW_VARIANT)
@@ -78,7 +89,7 @@ PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/control_region.tcl 
 CTS_STAMP := $(call stamp,cts,flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl,CLOCK TREE)
 ROUTE_STAMP := $(call stamp,route,flow/global_route.tcl flow/antenna.tcl flow/padding.tcl,ROUTING)
 ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/eco_antenna.tcl flow/extract.tcl flow/net_names.tcl flow/padding.tcl \
-  $(if $(filter spares,$(FLOW_VARIANT)),flow/unfill.tcl),ECO)
+  $(if $(filter $(SPARE_VARIANTS),$(FLOW_VARIANT)),flow/unfill.tcl),ECO)
 FINAL_STAMP := $(call stamp,final,,FINISH)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_STAMP) $(VIEWS)
@@ -94,17 +105,19 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_STAMP)
 
 # Global placement ends with the control region, the chains and the SRAM pin buffers in place,
 # which is as far as CI goes.
-ifneq ($(FLOW_VARIANT),spares)
+ifeq ($(filter $(SPARE_VARIANTS),$(FLOW_VARIANT)),)
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_STAMP)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 else
 # SPARE CELLS
-# In flow variant spares the flow's global placement is kept as 3_3_place_base.odb, with its chain
-# list, and flow/spares.tcl writes 3_3_place_gp.odb with the spare cells in it. It reads the
-# revised revision's synthesized netlist of ECO variant metal to find where the change lies.
+# In flow variants spares and grade83 the flow's global placement is kept as 3_3_place_base.odb,
+# with its chain list, and flow/spares.tcl writes 3_3_place_gp.odb with the spare cells in it. It
+# reads the revised revision's synthesized netlist of the metal-only ECO variant (metal or metal83)
+# to find where the change lies.
 SPARES_STAMP := $(call stamp,spares,flow/spares.tcl eco/dump_netlist.tcl eco/netlist_patch.py flow/plan.tcl \
   flow/padding.tcl,SPARES)
-SPARES_NETLIST = $(WORK)/results/sky130hd/huningue/metal/1_2_yosys.v
+SPARES_ECO_VARIANT = $(if $(filter $(GRADE_VARIANTS),$(FLOW_VARIANT)),metal83,metal)
+SPARES_NETLIST = $(WORK)/results/sky130hd/huningue/$(SPARES_ECO_VARIANT)/1_2_yosys.v
 
 $(RESULTS)/3_3_place_base.odb: $(RESULTS)/2_floorplan.odb $(PLACE_STAMP)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -117,7 +130,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_3_place_base.odb $(SPARES_NETLIST) $(S
 	test -f $@
 
 $(SPARES_NETLIST): $(RTL) eco/rtl.patch $(SYNTH_STAMP) $(VIEWS)
-	$(MAKE) --no-print-directory eco-synth ECO_VARIANT=metal
+	$(MAKE) --no-print-directory eco-synth ECO_VARIANT=$(SPARES_ECO_VARIANT)
 endif
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
@@ -146,10 +159,10 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb $(ECO_STAMP)
 	$(SLEW_ROUND)
 	test -f $@
 
-# In flow variant spares the antenna rounds left two long nets with 18 and 21 diodes over their
+# In flow variants with spares the antenna rounds left two long nets with 18 and 21 diodes over their
 # slew limit (1.058 ns against 1.0, driven by buf_16), so the repair pass runs once more on the
 # filled database without its filler, and the antenna rounds and filler follow again.
-ifeq ($(FLOW_VARIANT),spares)
+ifneq ($(filter $(SPARE_VARIANTS),$(FLOW_VARIANT)),)
 define SLEW_ROUND
 $(ORFS) run RUN_SCRIPT=flow/unfill.tcl RUN_LOG_NAME_STEM=5_3_unfill
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco3 ECO_INPUT=5_3_unfill.odb ECO_OUTPUT=5_3_eco2.odb
@@ -170,7 +183,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # PLACED_STAGE chooses the placed database: 3_place, or 3_3_place_gp in CI.
 PLACED_STAGE ?= 3_place
 early: $(RESULTS)/$(PLACED_STAGE).odb
-	signoff run signoff/huningue.toml --early $<
+	signoff run signoff/$(BASE_LEVEL).toml --early $<
 
 FLOORPLAN_STAGE ?= place
 check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/$(PLACED_STAGE).odb

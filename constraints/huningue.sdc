@@ -11,7 +11,9 @@ set mode [huningue_setting SIGNOFF_MODE flow]
 if {$mode ni {func shift flow}} {
   error "huningue.sdc: unknown mode $mode"
 }
-set period [huningue_setting PERIOD_NS [dict get {func 13.333 shift 40.0 flow 13.333} $mode]]
+# The flow's own sessions take the functional period of their variant (12.0 ns at the 83.3 MHz grade).
+set func_period [huningue_setting FUNC_PERIOD_NS 13.333]
+set period [huningue_setting PERIOD_NS [dict get [list func $func_period shift 40.0 flow $func_period] $mode]]
 
 # CLOCK
 create_clock -name clk -period $period [get_ports clk]

@@ -22,6 +22,8 @@ export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = constraints/huningue.sdc
 # Read again after the clock tree, when SDC_FILE is unset
 export HUNINGUE_SDC = constraints/huningue.sdc
+# The 83.3 MHz grade's variants run the functional clock at 12.0 ns, the others at 13.333.
+export FUNC_PERIOD_NS = $(if $(filter grade83 metal83,$(FLOW_VARIANT)),12.0,13.333)
 
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
@@ -44,7 +46,7 @@ export SYNTH_HIERARCHICAL ?= 1
 export ABC_AREA ?= 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS ?= -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 13333
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(filter grade83 metal83,$(FLOW_VARIANT)),12000,13333)
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
@@ -65,9 +67,10 @@ export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 export ENABLE_DPO = 0
 
 # SPARES
-# Flow variant spares adds spare cells after global placement (flow/spares.tcl). It places them for
-# the revised revision's change, which it finds against the revised netlist of ECO variant metal.
-export HUNINGUE_REVISED_NETLIST = $(WORK_HOME)/results/sky130hd/huningue/metal/1_2_yosys.v
+# Flow variants spares and grade83 add spare cells after global placement (flow/spares.tcl). They
+# place them for the revised revision's change, which they find against the revised netlist of the
+# metal-only ECO variant on them (metal, or metal83 for the grade).
+export HUNINGUE_REVISED_NETLIST = $(WORK_HOME)/results/sky130hd/huningue/$(if $(filter grade83,$(FLOW_VARIANT)),metal83,metal)/1_2_yosys.v
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

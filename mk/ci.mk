@@ -2,10 +2,10 @@
 
 # FUNCTION
 function:
-	signoff run signoff/huningue.toml --only lock,design,bench,coverage,mutants -j 4
+	signoff run signoff/$(BASE_LEVEL).toml --only lock,design,bench,coverage,mutants -j 4
 
 eco-function: eco-rtl eco-tests
-	signoff run signoff/huningue_eco.toml --only lock,design,bench,coverage,mutants -j 4
+	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants -j 4
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side, since global placement is mostly one

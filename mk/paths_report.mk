@@ -3,10 +3,10 @@
 # CRITICAL PATHS
 # The sign-off's own extraction writes one SPEF per corner, named after the corner.
 CRITICAL_DESIGN ?= $(RESULTS)/6_final.odb
-CRITICAL_SPEF_DIR ?= build/signoff/huningue/parasitics
+CRITICAL_SPEF_DIR ?= build/signoff/$(BASE_LEVEL)/parasitics
 CRITICAL_REPORT_DIR ?= build/critical_paths
 CRITICAL_SDC ?= $(SDC)
-CRITICAL_SIGNOFF ?= signoff/huningue.toml
+CRITICAL_SIGNOFF ?= signoff/$(BASE_LEVEL).toml
 CRITICAL_VIEWS ?= build/views
 CRITICAL_THREADS ?= 4
 

@@ -6,9 +6,10 @@
 # final database. The two levels' checks write into folders of their own, so that make -j 2 can
 # run them side by side.
 #
-# Release 1.1 is the default: flow variant spares (the base revision with spare cells) and ECO
-# variant metal (the revised revision as a metal-only ECO on it). Release 1.0 is
-# FLOW_VARIANT=base ECO_VARIANT=eco.
+# Release 1.1's flow is the default: flow variant spares (the base revision with spare cells) and
+# ECO variant metal (the revised revision as a metal-only ECO on it), levels huningue and
+# huningue_eco. FLOW_VARIANT=grade83 is the 83.3 MHz grade (ECO variant metal83, levels huningue_83
+# and huningue_83_eco). Release 1.0 is FLOW_VARIANT=base ECO_VARIANT=eco.
 SIGNOFF_JOBS ?= 8
 # --record writes each level's figures to runs/signoff.csv. The sign-off command takes --release
 # only in a run of its own, which compares its figures with the recorded ones (make release).
@@ -20,10 +21,10 @@ SIGNOFF_DIR = build/signoff
 signoff: checks-base checks-eco
 
 signoff-base: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
-	signoff run signoff/huningue.toml $(SIGNOFF_VARIANTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(BASE_LEVEL).toml $(SIGNOFF_VARIANTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco: eco-layout eco-tests
-	signoff run signoff/huningue_eco.toml $(SIGNOFF_ECO_VARIANTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_ECO_VARIANTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Each level's own checks follow its sign-off, which has just copied nothing that they read: the
 # revised RTL and bench were copied once, before the ECO's synthesis and the revised sign-off. The
@@ -37,8 +38,8 @@ checks-base: signoff-base
 	$(MAKE) formal
 	$(MAKE) xcheck
 	$(MAKE) scan-sim
-	$(MAKE) clock-report $(call spef_of,huningue)
-	$(MAKE) critical-paths CRITICAL_SPEF_DIR=$(SIGNOFF_DIR)/huningue/parasitics
+	$(MAKE) clock-report $(call spef_of,$(BASE_LEVEL))
+	$(MAKE) critical-paths
 	$(MAKE) check-floorplan
 
 checks-eco: signoff-eco
@@ -46,14 +47,14 @@ checks-eco: signoff-eco
 	SCAN_SIM_WORK=build/scan_sim-eco $(MAKE) scan-sim SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb \
 	  SCAN_CHAIN_LIST=$(ECO_RESULTS)/scan_chains.txt
 	CLOCK_REPORT_DIR=build/clock_report-eco $(MAKE) clock-report CLOCK_DESIGN=$(ECO_RESULTS)/6_final.odb \
-	  $(call spef_of,huningue_eco)
-	$(MAKE) critical-paths CRITICAL_DESIGN=$(ECO_RESULTS)/6_final.odb CRITICAL_SIGNOFF=signoff/huningue_eco.toml \
-	  CRITICAL_SPEF_DIR=$(SIGNOFF_DIR)/huningue_eco/parasitics CRITICAL_REPORT_DIR=build/critical_paths-eco
+	  $(call spef_of,$(ECO_LEVEL))
+	$(MAKE) critical-paths CRITICAL_DESIGN=$(ECO_RESULTS)/6_final.odb CRITICAL_SIGNOFF=signoff/$(ECO_LEVEL).toml \
+	  CRITICAL_SPEF_DIR=$(SIGNOFF_DIR)/$(ECO_LEVEL)/parasitics CRITICAL_REPORT_DIR=build/critical_paths-eco
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(ECO_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 # RELEASE
 # The release bars on both levels, against the figures that make signoff recorded and committed.
 release:
-	signoff run signoff/huningue.toml $(SIGNOFF_VARIANTS) -j $(SIGNOFF_JOBS) --release
-	signoff run signoff/huningue_eco.toml $(SIGNOFF_ECO_VARIANTS) -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(BASE_LEVEL).toml $(SIGNOFF_VARIANTS) -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_ECO_VARIANTS) -j $(SIGNOFF_JOBS) --release
