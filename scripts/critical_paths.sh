@@ -13,6 +13,7 @@ config=${CRITICAL_SIGNOFF:?CRITICAL_SIGNOFF is not set}
 views=${CRITICAL_VIEWS:-build/views}
 threads=${CRITICAL_THREADS:-4}
 work=${CRITICAL_REPORT_DIR:-build/critical_paths}
+near=${CRITICAL_NEAR_NS:-0.3}
 here=$(cd "$(dirname "$0")" && pwd)
 report=$work/report.txt
 mkdir -p "$work"
@@ -30,6 +31,7 @@ sram_libs=$(ls "$views"/*_TT_1p8V_25C.lib 2>/dev/null | tr '\n' ' ')
 [[ -f $design ]] || fail "database $design does not exist"
 [[ -f $sdc ]] || fail "constraints $sdc do not exist"
 [[ -n $sram_libs ]] || fail "no SRAM Liberty view in $views (make views)"
+[[ $near =~ ^[+-]?[0-9]+(\.[0-9]+)?$ ]] || fail "CRITICAL_NEAR_NS=$near is not a slack in ns"
 
 # The clock period of each mode comes from the sign-off configuration.
 declare -A period
@@ -45,7 +47,7 @@ fi
 
 # Each session reads one corner in one mode: setup groups and ports at ss in func, ports at ss in
 # shift, and hold at ff in func.
-sessions=("func ss_100C_1v60 setup,ports" "shift ss_100C_1v60 ports" "func ff_n40C_1v95 hold")
+sessions=("func ss_100C_1v60 setup,near,ports" "shift ss_100C_1v60 ports" "func ff_n40C_1v95 hold")
 for session in "${sessions[@]}"; do
   read -r mode corner sections <<< "$session"
   [[ ${period[$mode]:-none} =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no clock period for mode $mode in $config"
@@ -63,7 +65,7 @@ if [[ ${#failures[@]} -eq 0 ]]; then
     (
       started=$SECONDS
       CRITICAL_MODE=$mode CRITICAL_CORNER=$corner CRITICAL_SECTIONS=${sections//,/ } CRITICAL_DESIGN=$design \
-        CRITICAL_SDC=$sdc CRITICAL_PERIOD_NS=${period[$mode]} CRITICAL_SPEF=$spef_dir/$corner.spef \
+        CRITICAL_SDC=$sdc CRITICAL_PERIOD_NS=${period[$mode]} CRITICAL_SPEF=$spef_dir/$corner.spef CRITICAL_NEAR_NS=$near \
         CRITICAL_LIBERTY="$cell_dir/sky130_fd_sc_hd__$corner.lib $sram_libs" CRITICAL_REPORT_DIR=$work \
         openroad -no_init -no_splash -exit -threads "$threads" "$here/critical_paths.tcl" > "$work/${mode}_$corner.log" 2>&1
       status=$?
@@ -87,10 +89,13 @@ fi
 
 # RECORDS
 number='-?[0-9]+\.[0-9]+'
-path_pattern="^(setup|hold|port)	(func|shift)	(\S+)	([^	]+)	($number)	(\S+)	(\S+)	([0-9]+)	([0-9]+)	($number)	($number)	($number)	($number)	($number)	($number)	($number)	($number)	($number)	($number)	(\S*)	([^	]*)	(budget|logic|wire)$"
+path_pattern="^(setup|near|hold|port)	(func|shift)	(\S+)	([^	]+)	($number)	(\S+)	(\S+)	([0-9]+)	([0-9]+)	($number)	($number)	($number)	($number)	($number)	($number)	($number)	($number)	($number)	($number)	(\S*)	([^	]*)	(budget|logic|wire)$"
 worst_pattern="^worst	(func|shift)	(\S+)	(max|min)	($number)$"
+scan_pattern="^scan	(func|shift)	(\S+)	($number)	([0-9]+)	([0-9]+)	([0-9]+)$"
 declare -A worst
+scan=()
 setup_rows=()
+near_rows=()
 hold_rows=()
 declare -A port_rows
 for session in "${sessions[@]}"; do
@@ -104,9 +109,12 @@ for session in "${sessions[@]}"; do
   while IFS= read -r line; do
     if [[ $line =~ $worst_pattern ]]; then
       worst[${BASH_REMATCH[1]} ${BASH_REMATCH[2]} ${BASH_REMATCH[3]}]=${BASH_REMATCH[4]}
+    elif [[ $line =~ $scan_pattern ]]; then
+      scan=("${BASH_REMATCH[@]:4}")
     elif [[ $line =~ $path_pattern ]]; then
       case ${BASH_REMATCH[1]} in
         setup) setup_rows+=("$line"); count_setup=$((count_setup + 1)) ;;
+        near) near_rows+=("$line") ;;
         hold) hold_rows+=("$line"); count_hold=$((count_hold + 1)) ;;
         port) port_rows[${BASH_REMATCH[4]} $mode]=$line; count_ports=$((count_ports + 1)) ;;
       esac
@@ -119,6 +127,7 @@ for session in "${sessions[@]}"; do
   [[ $ended -eq 1 ]] || fail "$mode $corner: $records is not complete"
   [[ -n ${worst[$mode $corner max]:-} && -n ${worst[$mode $corner min]:-} ]] || fail "$mode $corner: no worst slack"
   [[ $sections != *setup* || $count_setup -eq 5 ]] || fail "$mode $corner: $count_setup setup groups, not 5"
+  [[ $sections != *near* || ${#scan[@]} -eq 3 ]] || fail "$mode $corner: no scan of the groups under $near ns"
   [[ $sections != *hold* || $count_hold -eq 1 ]] || fail "$mode $corner: no hold path"
   [[ $sections != *ports* || $count_ports -eq 4 ]] || fail "$mode $corner: $count_ports port groups, not 4"
 done
@@ -178,6 +187,24 @@ describe() {
     IFS=$'\t' read -r kind mode corner label rest_of_row <<< "$row"
     echo "$index. $label"
     describe "$row"
+  done
+  echo
+  printf 'SETUP GROUPS UNDER %+.3f NS, FUNC AT SS_100C_1V60\n' "$near"
+  echo "The worst path of every register-to-register group whose slack is under the threshold"
+  echo "(CRITICAL_NEAR_NS), even where another group's path is worse at the same endpoint. Every register"
+  echo "and SRAM output whose worst slack is under the threshold (${scan[0]:-?} outputs in ${scan[1]:-?} launch groups) is"
+  echo "timed to every endpoint, one path per endpoint and at most ${scan[2]:-?} paths, the endpoint count, so"
+  echo "no group can be cut off. A group is limited by its logic or its wire, as a port path is."
+  if [[ ${#near_rows[@]} -eq 0 ]]; then
+    echo "none"
+  else
+    printf '%8s %7s %7s %7s %7s  %s\n' slack stages logic buffers wires "limited by"
+  fi
+  for row in "${near_rows[@]}"; do
+    IFS=$'\t' read -r kind mode corner label slack start end stages repeaters target margin rest launch capture budget \
+      cells buffers wires slew slew_pin top limit <<< "$row"
+    printf '%+8.3f %7d %7.3f %7.3f %7.3f  %-7s %s -> %s\n' "$slack" "$stages" "$cells" "$buffers" "$wires" "$limit" \
+      "$start" "$end"
   done
   echo
   echo "HOLD, FUNC AT FF_N40C_1V95, WORST PATH"

@@ -260,6 +260,51 @@ if {"setup" in $sections} {
   }
 }
 
+# SETUP GROUPS UNDER THE THRESHOLD
+# Each register or SRAM output whose worst slack is under the threshold is timed to every endpoint,
+# one path per endpoint, so a cap of the design's endpoint count cannot cut a group off.
+if {"near" in $sections} {
+  set threshold $::env(CRITICAL_NEAR_NS)
+  set cap [sta::endpoint_count]
+  set launchers {}
+  set launch_pins 0
+  foreach pin [all_registers -output_pins] {
+    if {[get_property $pin slack_max] < $threshold} {
+      dict lappend launchers [register_group $pin] [$pin instance]
+      incr launch_pins
+    }
+  }
+
+  set groups {}
+  dict for {launch instances} $launchers {
+    foreach pair [ends max -from [lsort -unique $instances] -slack_max $threshold -group_path_count $cap] {
+      set end [lindex $pair 1]
+      if {[$end check_role] ne "setup" || [[$end pin] is_top_level_port]} continue
+      set group "$launch -> [register_group [$end pin]]"
+      if {![dict exists $groups $group]} {
+        dict set groups $group [snapshot $end]
+      }
+    }
+  }
+
+  # The worst path of each endpoint under the threshold must fall in a group already found.
+  foreach pair [ends max -slack_max $threshold -group_path_count $cap] {
+    lassign $pair slack end
+    if {[$end check_role] ne "setup" || [[$end pin] is_top_level_port]} continue
+    set start_pin [[lindex [get_property $end points] 0] pin]
+    if {[$start_pin is_top_level_port]} continue
+    set group "[register_group $start_pin] -> [register_group [$end pin]]"
+    if {![dict exists $groups $group] || [dict get $groups $group slack] > [ns $slack] + 0.0001} {
+      error "critical_paths: the scan missed $group at [ns $slack] ns"
+    }
+  }
+
+  puts $stream [join [list scan $mode $corner [format %.4f $threshold] $launch_pins [dict size $launchers] $cap] \t]
+  foreach group [lsort -real -index 1 [lmap {group path} $groups { list $group [dict get $path slack] }]] {
+    describe near [lindex $group 0] [dict get $groups [lindex $group 0]] max
+  }
+}
+
 # WORST HOLD PATH
 if {"hold" in $sections} {
   set worst [lindex [ends min -group_path_count 1] 0 1]
