@@ -18,7 +18,7 @@
      .last_step         (last_step),
      .last_pass         (last_pass),
      .shift             (shift),
-@@ -137,6 +141,8 @@
+@@ -145,6 +149,8 @@
      .scan_en           (scan_en),
      .weight_header_take(weight_header_take),
      .weight_beat_take  (weight_beat_take),
@@ -38,7 +38,7 @@
    output logic [6:0]  last_step,            // K - 1
    output logic [6:0]  last_pass,            // P - 1
    output logic [4:0]  shift,
-@@ -46,6 +48,15 @@
+@@ -47,6 +49,15 @@
      end
    end
  
@@ -54,7 +54,7 @@
    // HEAD
    logic       head_valid;
    logic [1:0] head_type;
-@@ -58,20 +69,23 @@
+@@ -59,20 +70,23 @@
    assign head_data = entry_data[read_pointer];
    assign head_type = entry_type[read_pointer];
    assign head_last = entry_last[read_pointer];
@@ -81,7 +81,7 @@
  
    // POINTERS AND READY
    // The ready register counts itself as a possible accept, so it never depends on refill_valid.
-@@ -119,12 +133,15 @@
+@@ -136,12 +150,15 @@
        shift <= 5'd0;
        relu <= 1'b0;
        channel_map <= IDENTITY_MAP;

@@ -99,32 +99,40 @@ module huningue #(
   );
 
   // ADVANCE CONTROL
-  logic            credit_ready;
-  logic [COLS-1:0] advance_col;
-  logic            advance_requant;
-  logic            advance_deskew;
-  logic            advance_reorder;
-  logic            advance_result;
-  logic            advance_weight;
+  logic [ROWS*COLS-1:0] shadow_full;
+  logic [ROWS-1:0]      last_column_full;
+  logic                 credit_q;
+  logic [COLS-1:0]      advance_col;
+  logic                 advance_requant;
+  logic                 advance_deskew;
+  logic                 advance_reorder;
+  logic                 advance_result;
+  logic                 advance_weight;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_last_column
+    assign last_column_full[r] = shadow_full[r*COLS+COLS-1];
+  end
 
   advance_ctrl #(
     .ROWS(ROWS),
     .COLS(COLS)
   ) advance_ctrl (
-    .clk            (clk),
-    .rst_ni         (rst_ni),
-    .row_ready      (row_ready),
-    .credit_ready   (credit_ready),
-    .row0_valid     (row0_valid),
-    .slot_used      (slot_used),
-    .read_enable    (read_enable),
-    .block_empty    (block_empty),
-    .advance_col    (advance_col),
-    .advance_requant(advance_requant),
-    .advance_deskew (advance_deskew),
-    .advance_reorder(advance_reorder),
-    .advance_result (advance_result),
-    .advance_weight (advance_weight)
+    .clk             (clk),
+    .rst_ni          (rst_ni),
+    .scan_en         (scan_en),
+    .row_ready       (row_ready),
+    .row0_valid      (row0_valid),
+    .slot_used       (slot_used),
+    .last_column_full(last_column_full),
+    .credit_q        (credit_q),
+    .read_enable     (read_enable),
+    .block_empty     (block_empty),
+    .advance_col     (advance_col),
+    .advance_requant (advance_requant),
+    .advance_deskew  (advance_deskew),
+    .advance_reorder (advance_reorder),
+    .advance_result  (advance_result),
+    .advance_weight  (advance_weight)
   );
 
   // WEIGHT STORE
@@ -150,7 +158,6 @@ module huningue #(
 
   // ARRAY
   logic [ROWS*COLS*24-1:0] shadow;
-  logic [ROWS*COLS-1:0]    shadow_full;
 
   pe_array #(
     .ROWS(ROWS),
@@ -174,7 +181,6 @@ module huningue #(
   logic              row_valid;
   logic [COLS*8-1:0] beat_data;
   logic              beat_valid;
-  logic              beat_valid_next;
 
   requant #(
     .ROWS(ROWS),
@@ -216,22 +222,20 @@ module huningue #(
     .row_valid      (row_valid),
     .map            (channel_map),
     .beat_data      (beat_data),
-    .beat_valid     (beat_valid),
-    .beat_valid_next(beat_valid_next)
+    .beat_valid     (beat_valid)
   );
 
   // RESULT PORT
   result_port result_port (
-    .clk            (clk),
-    .rst_ni         (rst_ni),
-    .advance        (advance_result),
-    .beat_data      (beat_data),
-    .beat_valid     (beat_valid),
-    .beat_valid_next(beat_valid_next),
-    .result_credit  (result_credit),
-    .result_valid   (result_valid),
-    .result_data    (result_data),
-    .credit_ready   (credit_ready)
+    .clk          (clk),
+    .rst_ni       (rst_ni),
+    .advance      (advance_result),
+    .beat_data    (beat_data),
+    .beat_valid   (beat_valid),
+    .result_credit(result_credit),
+    .result_valid (result_valid),
+    .result_data  (result_data),
+    .credit_q     (credit_q)
   );
 
 endmodule

@@ -26,6 +26,7 @@ module refill_port (
   localparam logic [23:0] IDENTITY_MAP = 24'hfac688;
 
   // BUFFER ENTRIES
+  logic        ready_q;                     // refill_ready, for the loads inside the block
   logic        accept;
   logic        write_pointer;
   logic        read_pointer;
@@ -34,12 +35,12 @@ module refill_port (
   logic [1:0]  entry_type [2];
   logic        entry_last [2];
 
-  assign accept = refill_valid & refill_ready;
+  assign accept = refill_valid & ready_q;
 
   // While ready is high the entry under the write pointer is free, so it follows the input until a
   // beat is accepted. That keeps refill_valid off the enables of the 134 entry bits.
   always_ff @(posedge clk) begin
-    if (refill_ready) begin
+    if (ready_q) begin
       entry_data[write_pointer] <= refill_data;
       entry_type[write_pointer] <= refill_type;
       entry_last[write_pointer] <= refill_last;
@@ -76,13 +77,17 @@ module refill_port (
   // POINTERS AND READY
   // The ready register counts itself as a possible accept, so it never depends on refill_valid.
   // The count register leaves out the last cycle's accept, which is added from its own flop, so
-  // refill_valid reaches two flops through one gate each.
+  // refill_valid reaches two flops through one gate each. The write pointer's step is computed
+  // ahead from flops and kept apart, so refill_valid only selects it.
   logic [1:0] count_held;                   // entries, without the last cycle's accept
   logic       accept_q;
   logic [1:0] committed;
+  (* keep *)
+  logic       pointer_step;                 // write pointer after an accept
 
   assign count = count_held + 2'(accept_q);
-  assign committed = count - 2'(taken) + 2'(refill_ready);
+  assign committed = count - 2'(taken) + 2'(ready_q);
+  assign pointer_step = write_pointer ^ ready_q;
 
   // Ready is low in reset, so accept_q clears at the first clock edge of the synchronized reset.
   always_ff @(posedge clk) begin
@@ -94,16 +99,28 @@ module refill_port (
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count_held <= 2'd0;
-      refill_ready <= 1'b0;
+      ready_q <= 1'b0;
       header_due <= 1'b1;
     end else begin
-      write_pointer <= write_pointer ^ accept;
+      write_pointer <= refill_valid ? pointer_step : write_pointer;
       read_pointer <= read_pointer ^ taken;
       count_held <= count - 2'(taken);
-      refill_ready <= committed <= 2'd1;
+      ready_q <= committed <= 2'd1;
       if (taken) begin
         header_due <= head_last;
       end
+    end
+  end
+
+  // READY PORT REGISTER
+  // A copy of the ready register drives the port alone, so that its output is not slowed by the
+  // entry enables. Keep stops synthesis from merging it with ready_q.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      refill_ready <= 1'b0;
+    end else begin
+      refill_ready <= committed <= 2'd1;
     end
   end
 

@@ -10,8 +10,7 @@ module reorder #(
   input  logic              row_valid,
   input  logic [3*COLS-1:0] map,               // byte j takes row byte map[3j+2:3j]
   output logic [COLS*8-1:0] beat_data,
-  output logic              beat_valid,
-  output logic              beat_valid_next    // beat_valid after the next enabled edge
+  output logic              beat_valid
 );
 
   // CLOCK GATE
@@ -53,6 +52,5 @@ module reorder #(
 
   assign beat_data = beat_data_q;
   assign beat_valid = beat_valid_q;
-  assign beat_valid_next = row_valid;
 
 endmodule
