@@ -19,3 +19,34 @@ $(FORMAL_DIR)/%/status: $(FORMAL_SOURCES)
 	$(PYTHON) formal/mutant.py $(FORMAL_DIR) $*
 	sby -f -d $(FORMAL_DIR)/$*/job $(FORMAL_DIR)/$*/proof.sby
 	cp $(FORMAL_DIR)/$*/job/status $@
+
+# RESTRUCTURE PROOFS
+# The restructured RTL against release 1.1's, both revisions, each tree with its own eco/rtl.patch.
+# The negative run delays the restructured copy's refill_ready port register, and SBY must report
+# a failure.
+.PHONY: restructure-proof restructure-commit
+
+RELEASE_COMMIT = b432407
+RESTRUCTURE_DIR = build/restructure
+RESTRUCTURE_RUNS = base eco negative
+RESTRUCTURE_THREADS ?= 3
+RESTRUCTURE_SOURCES = formal/restructure.py formal/restructure_miter.sv formal/restructure.svh formal/models.sv \
+  design.json eco/rtl.patch $(sort $(wildcard rtl/*.sv)) $(RESTRUCTURE_DIR)/release_commit
+
+restructure-proof: restructure-commit
+	$(MAKE) --no-print-directory -j $(RESTRUCTURE_THREADS) $(foreach run,$(RESTRUCTURE_RUNS),$(RESTRUCTURE_DIR)/$(run)/status)
+	@for run in $(RESTRUCTURE_RUNS); do printf '%-20s %s\n' $$run "$$(cat $(RESTRUCTURE_DIR)/$$run/status)"; done
+
+# The commit file changes only with RELEASE_COMMIT, so another release reruns every proof.
+restructure-commit:
+	git cat-file -e $(RELEASE_COMMIT)^{commit}
+	mkdir -p $(RESTRUCTURE_DIR)
+	echo $(RELEASE_COMMIT) | cmp -s - $(RESTRUCTURE_DIR)/release_commit || echo $(RELEASE_COMMIT) > $(RESTRUCTURE_DIR)/release_commit
+
+# Each smtbmc proof runs its base case and induction step as two processes, so three runs take at
+# most six threads.
+$(RESTRUCTURE_DIR)/%/status: $(RESTRUCTURE_SOURCES)
+	rm -f $@
+	$(PYTHON) formal/restructure.py --release $(RELEASE_COMMIT) $(RESTRUCTURE_DIR) $*
+	sby -f -d $(RESTRUCTURE_DIR)/$*/job $(RESTRUCTURE_DIR)/$*/proof.sby
+	cp $(RESTRUCTURE_DIR)/$*/job/status $@

@@ -36,6 +36,7 @@ spef_of = CLOCK_SPEF_slow=$(SIGNOFF_DIR)/$(1)/parasitics/ss_100C_1v60.spef \
 
 checks-base: signoff-base
 	$(MAKE) formal
+	$(MAKE) restructure-proof
 	$(MAKE) xcheck
 	$(MAKE) scan-sim
 	$(MAKE) clock-report $(call spef_of,$(BASE_LEVEL))
