@@ -42,17 +42,21 @@ proc metal_diodes {round} {
       if {$net eq "NULL" || $pin eq ""} {
         utl::error FLW 942 "Metal ECO antenna round $round: violation without a net or pin in $report."
       }
-      lappend pins [list $net $pin]
+      lappend pins [list [$net getName] $pin]
     }
   }
   close $in
+  # Pins are sorted by net name, because their order decides which of them takes a free diode
+  # first. A handle's text holds its address, which changes from run to run (metal-3 and metal-4
+  # listed round 1's nets in other orders from the same database).
   set pins [lsort -unique $pins]
   if {![llength $pins]} { return 0 }
 
   global_route -start_incremental
   set nets [dict create]
   foreach item $pins {
-    lassign $item net pin
+    lassign $item name pin
+    set net [$block findNet $name]
     set slash [string last / $pin]
     set iterm [[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
     lassign [$iterm getAvgXY] found x y

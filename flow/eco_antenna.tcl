@@ -36,10 +36,13 @@ proc eco_diodes {round} {
       if {$net eq "" || $net eq "NULL" || $pin eq ""} {
         utl::error FLW 968 "ECO antenna round $round: violation without a net or pin in $report."
       }
-      lappend pins [list $net $pin]
+      lappend pins [list [$net getName] $pin]
     }
   }
   close $in
+  # Pins go by net and pin name, which fix the order in which the diodes are made and named. A
+  # handle's text holds its address, which changes from session to session, so a list of handles
+  # sorts differently in every run (spares-1 and its clean rebuild named their 24 diodes apart).
   set pins [lsort -unique $pins]
   if {![llength $pins]} {
     utl::error FLW 969 "ECO antenna round $round: $count nets over the rule, but no violating pin read from $report."
@@ -54,7 +57,8 @@ proc eco_diodes {round} {
   set added {}
   set nets [dict create]
   foreach item $pins {
-    lassign $item net pin
+    lassign $item name pin
+    set net [$block findNet $name]
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {

@@ -2,9 +2,10 @@
 
 # REVISED REVISION
 # The ECO runs in a flow variant of its own, beside the base revision's variants: metal (release
-# 1.1, the default, a metal-only ECO on variant spares) or eco (release 1.0, a placed ECO on variant
-# base). ECO_BASE_VARIANT names the variant whose routed database it patches.
-ECO_VARIANT ?= metal
+# 1.1, the default, a metal-only ECO on variant spares), metal83 (the same on variant grade83) or eco
+# (release 1.0, a placed ECO on variant base). ECO_BASE_VARIANT names the variant whose routed
+# database it patches.
+ECO_VARIANT ?= $(if $(filter grade83,$(FLOW_VARIANT)),metal83,metal)
 ECO_BASE_VARIANT ?= $(FLOW_VARIANT)
 ECO_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_VARIANT)
 ECO_BASE_RESULTS = $(WORK)/results/sky130hd/huningue/$(ECO_BASE_VARIANT)
@@ -38,7 +39,9 @@ ECO_BASE_FILES = $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc
 $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_RESULTS)/scan_chains.txt: $(ECO_BASE_RESULTS)/6_final.odb
 	test -f $@
 
-ifneq ($(ECO_VARIANT),metal)
+# Every ECO variant whose name begins with metal (metal, or a trial such as metalb) is a metal-only
+# ECO, and any other runs the placed ECO.
+ifeq ($(filter metal%,$(ECO_VARIANT)),)
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_FILES) eco/layout.tcl eco/netlist_patch.py \
     eco/repair.tcl eco/route.tcl flow/padding.tcl flow/plan.tcl
 	rm -f $@ $(ECO_RESULTS)/6_final.gds
