@@ -1,9 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-# Release 1.1's flow is the default: flow variant spares (the base revision with spare cells) and,
-# in mk/eco_flow.mk, ECO variant metal. FLOW_VARIANT=grade83 builds the 83.3 MHz grade (release 2.0)
-# with ECO variant metal83, and FLOW_VARIANT=base ECO_VARIANT=eco release 1.0's design.
-FLOW_VARIANT ?= spares
+# The 83.3 MHz grade (release 2.0) is the default: flow variant grade83 (the base revision with spare
+# cells) and, in mk/eco_flow.mk, ECO variant metal83. FLOW_VARIANT=spares builds the same RTL at
+# 75 MHz with release 1.1's flow (ECO variant metal), and FLOW_VARIANT=base ECO_VARIANT=eco with
+# release 1.0's. The releases themselves are rebuilt from their own commits.
+FLOW_VARIANT ?= grade83
 export TMPDIR = /tmp
 
 # VARIANTS

@@ -1,9 +1,9 @@
 .PHONY: eco-synth eco-layout eco-picture
 
 # REVISED REVISION
-# The ECO runs in a flow variant of its own, beside the base revision's variants: metal (release
-# 1.1, the default, a metal-only ECO on variant spares), metal83 (the same on variant grade83) or eco
-# (release 1.0, a placed ECO on variant base). ECO_BASE_VARIANT names the variant whose routed
+# The ECO runs in a flow variant of its own, beside the base revision's variants: metal83 (the
+# default, a metal-only ECO on variant grade83), metal (the same on variant spares) or eco (release
+# 1.0, a placed ECO on variant base). ECO_BASE_VARIANT names the variant whose routed
 # database it patches.
 ECO_VARIANT ?= $(if $(filter grade83,$(FLOW_VARIANT)),metal83,metal)
 ECO_BASE_VARIANT ?= $(FLOW_VARIANT)

@@ -6,10 +6,10 @@
 # final database. The two levels' checks write into folders of their own, so that make -j 2 can
 # run them side by side.
 #
-# Release 1.1's flow is the default: flow variant spares (the base revision with spare cells) and
-# ECO variant metal (the revised revision as a metal-only ECO on it), levels huningue and
-# huningue_eco. FLOW_VARIANT=grade83 is the 83.3 MHz grade (ECO variant metal83, levels huningue_83
-# and huningue_83_eco). Release 1.0 is FLOW_VARIANT=base ECO_VARIANT=eco.
+# The 83.3 MHz grade is the default: flow variant grade83 (the base revision with spare cells) and
+# ECO variant metal83 (the revised revision as a metal-only ECO on it), levels huningue_83 and
+# huningue_83_eco. FLOW_VARIANT=spares gives levels huningue and huningue_eco at 75 MHz (ECO
+# variant metal), and FLOW_VARIANT=base ECO_VARIANT=eco release 1.0's flow.
 SIGNOFF_JOBS ?= 8
 # --record writes each level's figures to runs/signoff.csv. The sign-off command takes --release
 # only in a run of its own, which compares its figures with the recorded ones (make release).
