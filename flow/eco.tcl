@@ -219,13 +219,36 @@ proc eco_snapshot {} {
 # nets whose pins changed, moved or were resized lose their wires, to be routed again.
 proc eco_legalise {label} {
   set block [ord::get_db_block]
+
+  # A placed cell that abuts a tie cell breaks the tie's padding, which check_placement refuses,
+  # so it moves too (run grade83-1: a diode of the global route's antenna repair beside a fixed
+  # spare tie cell).
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows [dict create]
+  set ties {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { lappend ties $inst }
+  }
+  set beside_tie [dict create]
+  foreach tie $ties {
+    set box [$tie getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 inst
+      if {$inst ne $tie && $x1 > [$box xMin] - $site_width && $x0 < [$box xMax] + $site_width} {
+        dict set beside_tie [$inst getName] 1
+      }
+    }
+  }
+
   set locked {}
   set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name]
         && [dict get $::masters $name] eq [[$inst getMaster] getName]
-        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" && ![dict exists $beside_tie $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
