@@ -155,6 +155,28 @@ proc eco_sram_output_buffers {} {
 # Long nets that repair_design leaves over the slew limit get a strong buffer halfway between the
 # driver and the centre of the loads. The repair cannot see that their routes detour around the
 # SRAMs, since it estimates new wires from a Steiner tree.
+# A point inside a macro or its halo moves to the nearest point outside it, where the buffer is
+# legalised without a long move (run grade83-1: midpoints on the activation SRAMs moved up to
+# 163 um, and the longer wires behind them broke the slew limit again).
+proc eco_outside_macros {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin 11.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu) - $margin}]
+    set y0 [expr {[$box yMin] / double($dbu) - $margin}]
+    set x1 [expr {[$box xMax] / double($dbu) + $margin}]
+    set y1 [expr {[$box yMax] / double($dbu) + $margin}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+  }
+  return [list $x $y]
+}
+
 proc eco_long_net_buffers {} {
   set count 0
   foreach net [eco_slew_nets] {
@@ -179,6 +201,7 @@ proc eco_long_net_buffers {} {
     lassign [eco_location $driver] dx dy
     set x [expr {($dx + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0}]
     set y [expr {($dy + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0}]
+    lassign [eco_outside_macros $x $y] x y
     set name eco_long_$count
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $sta_net -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
