@@ -552,6 +552,18 @@ A later metal-only fix works in the same way as the revised revision's ECO (``ec
 - A net over the antenna rule takes the nearest free spare diode off its tie net.
 - Route only the changed nets, with met1 to met4, and sign off with ``[frozen]`` keeping ``base_layers``.
 
+Release 2.0: the 83.3 MHz grade
+-------------------------------
+
+Release 2.0 runs the block's clock at 83.3 MHz (12.0 ns) with every other target unchanged, and keeps both revisions, the spare cells and the metal-only revised revision of release 1.1. It is built by flow variant ``grade83`` and ECO variant ``metal83`` and signed off as levels ``huningue_83`` and ``huningue_83_eco``. It is not yet signed off; the README says which of its checks have passed, and release 1.1 stays the released design until it is.
+
+For the chip, the grade keeps the outline, the pins, their sides, places and order, the power pins and the port budgets in nanoseconds. The neighbours' budgets do not shrink with the period, so the block's own share of each port path does: 2.9 ns inside for the refill port and 5.6 ns for the result port at ss, against 4.2 and 6.9 ns at 75 MHz. The RTL differs from release 1.1's only inside the block (the credit check moved beside the advance loop, and the refill port's write pointer and ready register restructured), and it is proved cycle-identical to release 1.1's at every port and SRAM pin, so the packet and credit rules of the interface note are unchanged.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read data of the SRAMs leaves the macros after the falling edge of ``clk`` and is captured by the array at the next rising edge, so the grade gives it 6.0 ns instead of 6.67. The only views of these macros are typical (``TT_1p8V_25C``), which the flow and the sign-off take at every corner with a 10% derate. On grade83-1's clock-tree database (placement parasitics, ss, func) the worst activation read path keeps +1.88 ns and the worst weight read path +2.59 ns. The read delay of that view is 0.42 ns from ``clk1`` to ``dout1`` with the derate. The kit's older 32x256 macro has a 100 C view whose read delay is about 5.9 to 7.8 ns after the falling edge. With that delay in place of 0.42 ns, the activation read path would miss by about 3.6 to 5.5 ns at this grade (by about 2.9 to 4.8 ns at 75 MHz). This is the grade's largest risk. Every figure that rests on the SRAM views is an estimate, and the read path is the first to recheck if slower views of these macros appear.
+
 Packet order for the revised revision
 -------------------------------------
 

@@ -1,7 +1,7 @@
 Huningue-SSA specification
 ==========================
 
-Huningue-SSA is the sparse INT8 systolic array of the camera inference chip. It is one flat sky130hd block with nine SRAM macros, closed at 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge, keeps activations and weights in SRAM, runs a 6 by 8 output-stationary array of multiply-accumulate cells, and sends requantized INT8 results out of its east edge under credit flow control. The ports and packet formats are in the interface note. This document gives the cycle schedule, the units, and the floorplan, clock and power plans with the sizes and margins derived from them.
+Huningue-SSA is the sparse INT8 systolic array of the camera inference chip. It is one flat sky130hd block with nine SRAM macros, closed at 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, and in a faster speed grade at 83.3 MHz (12.0 ns) with every other target unchanged. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge, keeps activations and weights in SRAM, runs a 6 by 8 output-stationary array of multiply-accumulate cells, and sends requantized INT8 results out of its east edge under credit flow control. The ports and packet formats are in the interface note. This document gives the cycle schedule, the units, and the floorplan, clock and power plans with the sizes and margins derived from them.
 
 Function
 --------
@@ -31,8 +31,8 @@ Units
      - three ``sram_512x32`` wrappers, weight write and read addressing, column skew registers
      - 800
    * - ``advance_ctrl``
-     - the read enable, the array-advance enable and the status that they are built from
-     - 300
+     - the read enable, the array-advance enable and the status that they are built from, with the result credit counter
+     - 350
    * - ``pe_array``, ``pe``
      - 6 x 8 processing elements with one clock gate each
      - 48 x 600
@@ -46,8 +46,8 @@ Units
      - 8 x 8 byte gather by the output channel map
      - 400
    * - ``result_port``
-     - result registers and the credit counter
-     - 400
+     - result registers and the credit register of ``result_credit``
+     - 350
    * - ``clock_gate``, ``reset_sync``, ``sram_256x32``, ``sram_512x32``
      - wrappers of ``sky130_fd_sc_hd__sdlclkp``, the two-stage reset synchronizer, and the two SRAM macros
      - 150
@@ -75,6 +75,8 @@ So every read is followed by exactly one capture, and the SRAM output is never c
 * ``credit_ready``: if the reorder register will hold a valid beat in cycle t+1, the credit counter in cycle t+1 will be above 0.
 
 Row 0 never stalls the array (see below). ``credit_ready`` looks one cycle ahead because the beat in the reorder register in cycle t+1 enters the result register at edge t+2 when ``advance`` is high in cycle t+1. Both its terms are computed for the case that the drain advances at edge t+1 and the case that it holds, and ``advance`` picks one.
+
+The whole loop lies in ``advance_ctrl``, beside the store pointers. The credit counter is kept there, and so are copies of the valid flags that ``credit_ready`` reads: the three valid stages of the last ``requant`` lane and the valid of the reorder register. The copies load at the same edges as their originals (every enabled edge, and every edge while ``scan_en`` is high), from an advance register of their own. Only the credit register of ``result_credit`` stays at the east edge, and its path to the counter and to ``credit_ready`` starts at a register. No path of the loop therefore crosses the die to the result port and back. Release 1.1 computed ``credit_ready`` in ``result_port``, and its loop ran from ``advance_result`` to the east edge and back to the nine ``csb1`` pins. Both forms give the same values at every port and SRAM pin in every cycle, which ``make restructure-proof`` proves for both revisions.
 
 During reset both enables are 0.
 
@@ -153,7 +155,7 @@ Every register from the store outputs to the reorder register advances only with
 Refill buffer and layer boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The refill buffer has two entries. A beat is accepted at edge t+1 when ``refill_valid`` and ``refill_ready`` are high in cycle t. ``refill_ready`` is a register, whose next value is 1 when ``count - taken + refill_ready`` is at most 1, where count is the number of entries in cycle t and taken is 1 if the head is taken at edge t+1. This allows one beat per cycle while the head is taken in every cycle, without a path from ``refill_valid`` to ``refill_ready``.
+The refill buffer has two entries. A beat is accepted at edge t+1 when ``refill_valid`` and ``refill_ready`` are high in cycle t. ``refill_ready`` is a register, whose next value is 1 when ``count - taken + refill_ready`` is at most 1, where count is the number of entries in cycle t and taken is 1 if the head is taken at edge t+1. This allows one beat per cycle while the head is taken in every cycle, without a path from ``refill_valid`` to ``refill_ready``. The write pointer's next value after an accept is computed ahead from registers, so ``refill_valid`` passes one gate (the select) before its capture register, and the ``refill_ready`` port is driven by a register of its own, apart from the copy that enables the entries.
 
 The head is taken at edge t+1 according to its type:
 
@@ -265,27 +267,34 @@ The bench prints ``FIGURE layer_switch_cycles`` for both revisions on the same t
 Timing budget
 -------------
 
-At ss_100C_1v60 in ``func``:
+At ss_100C_1v60 in ``func``, for the 75 MHz grade and the 83.3 MHz grade:
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - budget
+     - 75 MHz (13.333 ns)
+     - 83.3 MHz (12.0 ns)
    * - register to register
      - 13.333 - 0.4 uncertainty = 12.93 ns, less 5% derate: about 12.3 ns of logic and wire
+     - 12.0 - 0.4 = 11.6 ns, less 5% derate: about 11.0 ns
    * - refill inputs and ``refill_ready``
      - 13.333 - 8.7 - 0.4 = 4.2 ns inside, covering about 1.5 mm of repeated wire to the control region
+     - 12.0 - 8.7 - 0.4 = 2.9 ns inside, so a capture register one gate behind a repeated wire of about 1.2 mm
    * - result outputs and ``result_credit``
      - 13.333 - 6.0 - 0.4 = 6.9 ns inside
+     - 12.0 - 6.0 - 0.4 = 5.6 ns inside
    * - SRAM read
      - data about 0.5 ns after the falling edge (6.67 ns) on the typical-only view with 10% derate, leaving about 5.3 ns to the capturing register (estimate)
+     - the falling edge at 6.0 ns, leaving about 4.6 ns (estimate)
    * - the enable loop
      - descriptor and write state, compare, AND over 7 terms, distribution over up to 1.9 mm to 9 ``csb1`` pins and the descriptor registers: about 5 ns
+     - the same, with the credit check beside it instead of at the east edge (see Enables)
    * - clock insertion
      - at most 3.0 ns at every corner, estimated at 2.2 to 2.6 ns at ss
+     - the same
 
-The SRAM views are typical only, so every figure that rests on them is an estimate. The kit's older 32x256 macro has a 100 C view with read delays of 5.9 to 7.8 ns after the falling edge, so the SRAM read path is the first to recheck if slower views appear.
+The port budgets stay in nanoseconds at the faster grade, because the neighbours' budgets do not shrink with the period, so the block's own share of each port path shrinks by 1.333 ns. The SRAM views are typical only, so every figure that rests on them is an estimate. The kit's older 32x256 macro has a 100 C view with read delays of 5.9 to 7.8 ns after the falling edge, so the SRAM read path is the first to recheck if slower views appear.
 
 Floorplan
 ---------

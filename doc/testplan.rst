@@ -233,3 +233,30 @@ Each proof also runs once on a mutant that does change the ports. The run is bou
 * ``advance_q_negative`` (``advance_ctrl``: ``drain_count`` never reset) fails in cycle 37 on ``refill_ready``, because the mutant holds a configuration beat for a drain that is not there.
 
 ``make formal`` passes only when both proofs pass and both runs on the other mutants fail. The four jobs run in parallel and take 2 minutes 34 seconds together (``row_ready`` 151 s, ``advance_q`` 127 s, the two failing runs 72 s and 108 s).
+
+Restructured advance loop
+-------------------------
+
+The advance loop was restructured for the 83.3 MHz grade (see the specification, section "Enables"). ``make restructure-proof`` proves that the restructured RTL gives the same values as release 1.1's RTL (commit b432407, read from git) at every output port and every SRAM pin in every cycle, for the base RTL and for the revised RTL, each with its own patch. ``formal/restructure.py`` renames every module of the release tree, lists the registers of both designs and stops if a register on either side has no counterpart, and writes an SBY job around ``formal/restructure_miter.sv``. The miter holds both whole designs on the same inputs, so its cut lies at the top ports and the SRAM pins, and no unit whose state is copied or moved is outside it. It asserts every output port and every SRAM input pin equal in every cycle, selected or not, and gives both copies of each macro the same read data.
+
+Each proof is k-induction of length 1 on smtbmc with z3. Its lemmas state that every register of the restructured design equals its release register: by name where both have it, and otherwise as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - restructured register
+     - release register
+   * - ``advance_ctrl.credit_count``
+     - ``result_port.credit_count``
+   * - ``advance_ctrl.lane_valid_copy[0]``, ``[1]``, ``[2]``
+     - ``requant.g_lane[7].lane_valid_q``, ``rounded_valid_q``, ``byte_valid_q``
+   * - ``advance_ctrl.beat_valid_copy``
+     - ``reorder.beat_valid_q``
+   * - ``advance_ctrl.advance_q[14]`` (the credit check's copy)
+     - ``advance_ctrl.advance_q[11]`` (the result port's copy)
+   * - ``refill_port.ready_q`` and ``refill_port.refill_ready``
+     - ``refill_port.refill_ready``
+
+``formal/restructure.svh`` adds that the advance copies of each design agree. The proofs assume what ``make formal`` assumes, with ``scan_en`` and ``test_mode`` left free, and cut the processing elements' product and sum and the requant lanes' shifted value into free values that are equal in both copies wherever their inputs are. That is sound only because ``pe.sv`` and ``requant.sv`` are the same text in both trees, which the generator checks. A run on a deliberately wrong restructured copy (the ``refill_ready`` port register loaded from ``ready_q``, one cycle late) must fail, and fails at step 33 on ``refill_ready``. A copy loaded from lane 6 instead of lane 7 was also seen to fail, in the induction step on the lane-copy lemma, but that run is not a make target.
+
+On the build machine the base proof takes 129 s, the revised proof 139 s and the failing run 261 s.

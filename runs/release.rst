@@ -92,7 +92,9 @@ A clean checkout of commit d6ce4e9 with an empty build folder and the lock besid
 - Base revision: ``signoff run signoff/huningue.toml -D variant=spares -j 8 --record`` gives SIGNOFF PASS (29 checks pass, lock included; DRC 0, LVS clean). Its flow repeats spares-1 to the digit where the logs were compared (detailed routing 3,798,122 um and 497,330 vias; the repair round's slack lines), and its 16 recorded figures equal the committed ones. Own checks: the mutant proofs (two proved, their two negative checks fail as they must), XCHECK PASS, SCAN SHIFT PASS (8 chains of 858), CLOCK REPORT PASS (insertion 2.655 / 1.512 / 1.040 ns at ss / tt / ff), CRITICAL PATHS PASS, floorplan check 72 of 72.
 - Revised revision: ``signoff run signoff/huningue_eco.toml -D variant=metal -D base=spares -j 8 --record`` gives SIGNOFF PASS (30 checks pass, lock included; DRC 0, LVS clean, frozen base_layers 0 cells added, moved, removed or resized, 387 nets rerouted). Its 17 recorded figures equal the committed ones but the wire length (3.80094e+06 against metal-4's 3.80096e+06 um). Own checks: XCHECK PASS on the revised RTL, SCAN SHIFT PASS (8 chains of 858), CLOCK REPORT PASS (2.656 / 1.512 / 1.040 ns, skew 0.446 ns at ss), CRITICAL PATHS PASS, floorplan check 72 of 72.
 
-The metal ECO does not repeat metal-4 exactly: the layout step's held route left 26 router violations where metal-3's left 27 (metal-3 ran in a variant folder named ``metalb``; the cause of the difference was not found), and the antenna step then found 5 nets over the rule where metal-4 found 3 (``weight_store/read_pointer[1]`` and ``net10263`` as well) and joined a third spare diode (``spare_diode_2_312``, 40.5 um from its gate) beside metal-4's two; its last route ended with 0 violations and no net over the rule. Setup at tt and ff is within 5 ps of metal-4's (+2.565 and +3.165 ns), ss setup and every hold figure are equal. The released revision and its hand-off views are metal-4's.
+The metal ECO does not repeat metal-4 exactly: the layout step's held route left 26 router violations where metal-3's left 27 (the cause was found later, see below), and the antenna step then found 5 nets over the rule where metal-4 found 3 (``weight_store/read_pointer[1]`` and ``net10263`` as well) and joined a third spare diode (``spare_diode_2_312``, 40.5 um from its gate) beside metal-4's two; its last route ended with 0 violations and no net over the rule. Setup at tt and ff is within 5 ps of metal-4's (+2.565 and +3.165 ns), ss setup and every hold figure are equal. The released revision and its hand-off views are metal-4's.
+
+The cause was later found in the base databases, not in the ECO or the folder names. The clean build's ``spares/6_final.odb`` holds the same 24 antenna diodes as spares-1's, at the same places on the same nets, under other names: ``5_2_route.odb`` and ``5_3_eco.odb`` are byte for byte equal in the two builds, and they first differ at ``5_3_eco2.odb``, after the repair round's antenna rounds (``flow/eco_antenna.tcl``), whose logs are equal in both. The rounds sorted their violating pins as pairs of an odb handle and a pin name, and a handle's text holds its object's address, which changes from session to session, so the diodes were made and numbered in another order. The held route's DEF lists components by name, so its router saw the diodes in another order, split from metal-3 at 80% of its first iteration (1,036 against 1,033 violations) and ended at 27 against 26. From metal-3's own patched DEF the held session gave 27 violations again, byte for byte metal-3's routed DEF, and from the clean build's it gave 26, in folders named neither ``metalb`` nor ``metal``. Run through make in two new folders (``metalx`` and ``metaly``, 4 threads each) from copies of spares-1's database, the layout step gave ``5_3_eco.odb`` byte for byte equal to metal-3's, and the timing and antenna steps gave the same wires as metal-4 (``scripts/wire_digest.tcl``: 0 nets changed, with the same two spare diodes). Both antenna rounds now sort by net and pin name (commit b6972b1), the base flow's and the metal ECO's. The metal ECO's own sort had not yet changed a choice (metal-3 and metal-4 took round 1's nets in other orders, and no two pins wanted the same diode).
 
 The same checkout, brought to commit 35c8a31 (release 1.1 the default; runs/signoff.csv with the committed figures, the checkout's own recorded copy set aside), then ran both commands of ``make release`` side by side at 7 threads each, 01:01 to 01:55: ``signoff run signoff/huningue.toml -j 7 --release`` gives SIGNOFF PASS (30 checks pass, lock and record included) and ``signoff run signoff/huningue_eco.toml -j 7 --release`` gives SIGNOFF PASS (31 checks pass, frozen, lock and record included), so the layouts of the clean build, the third diode included, are within the release bars of the committed figures. No hand-off views were written in that checkout.
 

@@ -1,0 +1,108 @@
+Run grade83-1: the 83.3 MHz grade's base revision
+==================================================
+
+Run grade83-1 is flow variant ``grade83`` (release 2.0's base revision: the restructured RTL with spare cells at a 12.0 ns functional clock) at 8 threads, from synthesis to the GDS in one build folder, each stage started by make as the Makefile runs it (every stage's inputs are those of commit 87973f6; the stages up to detailed routing ran before that commit, on inputs of the same content).
+
+Why the RTL changed
+-------------------
+
+Release 1.1's signed-off databases were timed at 12.0 ns with the SPEF of their sign-offs (``make critical-paths CRITICAL_SIGNOFF=signoff/huningue_83.toml``, runs/critical_paths_83_spares.txt and runs/critical_paths_83_metal.txt). Every setup slack fell by exactly 1.333 ns, and every failing group was launched by one register, ``advance_ctrl/advance_result``:
+
+::
+
+    SETUP GROUPS UNDER +0.300 NS, FUNC AT SS_100C_1V60
+       slack  stages   logic buffers   wires  limited by
+      -0.834      28   3.039   8.308   0.587  wire    advance_ctrl/advance_result$_DFF_PN0_/Q -> act_store/g_row[4].sram/sram_macro/csb1
+      -0.507      29   3.203   7.887   0.561  wire    advance_ctrl/advance_result$_DFF_PN0_/Q -> weight_store/g_sram[2].sram/sram_macro/csb1
+      -0.218      25   3.339   7.176   0.380  wire    advance_ctrl/advance_result$_DFF_PN0_/Q -> act_store/row_step[25]$_DFFE_PN0P_/D
+      +0.013      28   3.891   6.848   0.347  wire    advance_ctrl/advance_result$_DFF_PN0_/Q -> act_store/read_step[0]$_DFFE_PN0P_/D
+      +0.204      28   3.445   6.814   0.336  wire    advance_ctrl/advance_result$_DFF_PN0_/Q -> act_store/row_ready[2]$_DFF_PN0_/D
+      +0.245      27   4.234   5.959   0.394  wire    advance_ctrl/advance_result$_DFF_PN0_/Q -> weight_store/read_pointer[6]$_DFFE_PN0P_/D
+      +0.288      27   2.662   7.770   0.418  wire    result_port/credit_count[0]$_DFF_PN0_/Q -> act_store/g_row[4].sram/sram_macro/csb1
+
+``advance_result`` (``sdfrtp_4``, 1.30 ns from clock to Q under its 65 result-register enables) chose ``credit_ready`` in ``result_port`` at the east edge, which returned to ``advance_ctrl`` and fanned out as ``read_enable``. Two thirds of each path was the buffering of that round trip. The refill inputs missed too (``refill_valid`` to ``refill_port/write_pointer``, -0.154 ns, 6 stages), and ``refill_ready`` kept +0.173 ns. Hold (+0.101 ns at ff) does not depend on the period.
+
+The restructuring keeps every port and SRAM pin cycle-identical (commit 08e5400):
+
+- The credit counter and its ready check moved into ``advance_ctrl``, with copies of the last ``requant`` lane's three valid stages and of the reorder register's valid, loaded by an advance register of their own. ``result_port`` keeps the result registers and the credit register of ``result_credit``.
+- ``refill_port`` computes the write pointer's next value after an accept from registers, so ``refill_valid`` only selects it, and ``refill_ready`` has a port register of its own.
+
+``make restructure-proof`` proves both revisions cycle-identical to release 1.1's RTL at every output port and SRAM pin, by k-induction on smtbmc with z3 that closes at depth 1 (base 129 s, revised 139 s). A run on a deliberately wrong copy (the ``refill_ready`` port register loaded one cycle late) fails at step 33. The locked bench passes at 12.0 and 13.333 ns (15 of 15), and coverage and mutants are unchanged (96.7% and 95%).
+
+Placement
+---------
+
+Synthesis gave 63,395 cells (release 1.1: 63,380). Global placement took 27 minutes against 18 on release 1.1, with 13 routability iterations against 8 (final weighted congestion 1.33, release 1.1 1.32). The spare step placed 854 spares (release 1.1: 812; 20 sprinkle clusters), and the chains are 8 of 859.
+
+The flow's detailed placement report (ideal clock, placement parasitics, test inputs free) gave -0.18 ns and TNS -0.48 ns. The worst path is now inside a processing element (``valid_q`` through the channel select and the 8x8 multiply to ``product_q``). The loop and port groups, read in func mode at ss on the placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 at 12.0 ns (sign-off SPEF)
+     - grade83-1 placed (ideal clock)
+   * - activation ``csb1``
+     - -0.834
+     - +1.792 (from ``credit_q``)
+   * - weight ``csb1``
+     - -0.507
+     - +1.125 (from ``credit_q``)
+   * - ``row_step``
+     - -0.218
+     - +2.490
+   * - ``read_step``
+     - +0.013
+     - +2.143
+   * - ``row_ready``
+     - +0.204
+     - +2.566
+   * - weight ``read_pointer``
+     - +0.245
+     - +2.899
+   * - refill inputs
+     - -0.154
+     - +0.277
+   * - ``refill_ready``
+     - +0.173
+     - +0.654
+
+The loop's endpoints are now reached first from ``credit_q``, the credit register at the east edge, whose path to ``credit_ready`` starts at a register and crosses the die once. The placed SDC reads ``create_clock -name clk -period 12.0000``.
+
+Clock tree and global route
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - clock tree
+     - 636 leaves, 71 clock gates with 506 clones, median register arrival 2.585 ns; insertion 2.767 / 1.613 / 1.138 ns at ss / tt / ff with placement parasitics (``make clock-report`` on ``4_cts.odb``)
+   * - repair after the tree
+     - from -0.991 ns (clock gates' ``SCE`` pins, ``scan_en`` free in the flow) to +0.016 ns, 18 hold buffers
+   * - global route
+     - no overflow on any layer (met1 34.8%, met2 33.6%, met3 18.7%, met4 15.8%); setup +0.012 ns after repair (``refill_port/write_pointer``), 27 diodes and 344 jumpers for antennas
+
+The global route's antenna repair added 9,009 diodes (release 1.1's spares-1: 6,057), and with them 263 pins over the slew limit. The slew repair after it left setup at -0.121 ns and 143 slew pins for the repair round on the routed database (spares-1: +1.139 ns, 36 pins).
+
+Detailed route and the repair round
+-----------------------------------
+
+Detailed routing took 84 minutes at 8 threads and ended with 0 violations (spares-1: 74 minutes). The repair round then read -0.873 ns, TNS -4.5 ns and 456 slew pins at slow on the extracted database (spares-1: +0.468 ns, 172 slew pins). Its first pass stopped in legalisation:
+
+::
+
+    [INFO FLW-0951] ECO after repair, before legalisation: setup WNS 0.104 ns, TNS 0.000 ns at slow; hold WNS 0.418 ns at slow, 0.068 ns at fast; slew 0 and capacitance 0 pins over their limits.
+    [WARNING DPL-0011] Padding check failed (1).
+     spare_tie_162
+    [ERROR DPL-0033] detailed placement checks failed.
+
+A diode of the global route's antenna repair (``ANTENNA_9265``) abutted the fixed spare tie cell ``spare_tie_162``, inside the tie's padding, and the legalisation locked it in place. It was the only placed cell beside a tie cell on the routed database. The round now leaves such a cell free to move (commit a60ae78).
+
+Run again from the routed database, the first pass reached +0.104 ns on estimates and routed its 246 changed nets, but the second pass read -2.905 ns, TNS -17.5 ns and 312 slew pins on the new extraction, 2.74 ns of slew on a read-data net of an activation SRAM among them. The first pass had put 21 long-net buffers at the midpoints between driver and loads, several of them on the activation SRAMs and the west weight SRAM, and legalisation moved cells by up to 163 um (``eco_long_9`` from (972.7, 1337.1) on ``g_row[1]``'s macro to (972.9, 1436.2) above it, ``eco_long_20`` from (816.1, 1587.3) on the weight SRAM to (816.0, 1517.8)), so the wires behind them were far longer than the estimate that had placed them. A long-net buffer now starts at the nearest point outside the macro and its halo (commit 87973f6), and the repair round runs again from the routed database. The second pass of the stopped run had reached +0.009 ns on estimates before it was stopped.
+
+Not run yet
+-----------
+
+The rest of the flow (repair round, finish and GDS), the grade's sign-off of both levels, the metal-only ECO ``metal83`` and its repeat in a second folder, the own checks on the final layouts, the hand-off views and the release. See the README for what stays open.
