@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2), revision.rst (eco-trial, eco-trial-2, eco-4, eco-5), spares.rst (spares-1, release 1.1's base revision) and metal.rst (metaltest, metal-1, metal-2, metal-3).
+Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the commit named. WNS and TNS are func setup at ss_100C_1v60, with placement parasitics and an ideal clock up to placement, and from sign-off's extraction for route-1, route-2 and route-3; hold is at ff_n40C_1v95. Cell counts exclude taps and fill. Records: synth.rst, place.rst, clock.rst (place-5, the clock tree runs and GRT-1), route.rst (route-1) eco.rst (tree-2, eco-1, route-2), route3.rst (route-3, grt3b), route4.rst (route-4 and its trial runs v4grt, v4eco, v4eco2), revision.rst (eco-trial, eco-trial-2, eco-4, eco-5), spares.rst (spares-1, release 1.1's base revision), metal.rst (metaltest, metal-1, metal-2, metal-3) and grade83.rst (grade83-1, the 83.3 MHz grade).
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +336,23 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 0 (DRC deck), LVS clean, both levels
      - base 560,640 (as spares-1); revised 0 cells added, moved, removed or resized
      - SIGNOFF PASS on both levels (29 and 30 checks with the lock), own checks pass; recorded figures equal the committed ones but the revised wire length (3.80094e+06 against 3.80096e+06 um); its metal ECO joined a third spare diode; record release.rst
+   * - grade83-1 place
+     - 87973f6 (flow variant ``grade83``, 12.0 ns)
+     - detailed placement, spares
+     - -0.18
+     - -0.48
+     - +0.12
+     - not run
+     - not run
+     - 854 spare cells, utilization 46.03% at floorplan
+     - the 83.3 MHz grade's base revision; flow mode with ideal clock; the loop's groups +1.1 to +2.9 ns in func; record grade83.rst
+   * - grade83-1 route
+     - 87973f6
+     - tree, global and detailed route; repair round running again
+     - -0.873 before the repair round
+     - -4.5
+     - +0.068 (ff, flow estimate)
+     - 0
+     - 0 router violations
+     - not read
+     - tree +0.016 ns after repair; global route +0.012 ns before and -0.121 ns after the antenna repair (9,009 diodes); the repair round stopped on a diode in a spare tie's padding (DPL-0033), then on long-net buffers moved off the SRAMs (-2.905 ns in its second pass); both fixed; record grade83.rst

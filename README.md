@@ -1,7 +1,7 @@
 Huningue-SSA
 ============
 
-Huningue-SSA is the sparse INT8 systolic array of the camera inference chip: one flat sky130hd block with a 6 by 8 output-stationary array of 4:1 sparse multiply-accumulate cells, six 256x32 activation SRAMs and three 512x32 weight SRAMs. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge and sends requantized, reordered INT8 results out of its east edge under credit flow control, at 48 MACs per cycle. The target is 75 MHz at ss_100C_1v60 with 5% OCV.
+Huningue-SSA is the sparse INT8 systolic array of the camera inference chip: one flat sky130hd block with a 6 by 8 output-stationary array of 4:1 sparse multiply-accumulate cells, six 256x32 activation SRAMs and three 512x32 weight SRAMs. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge and sends requantized, reordered INT8 results out of its east edge under credit flow control, at 48 MACs per cycle. It is closed at ss_100C_1v60 with 5% OCV in two speed grades: 75 MHz (releases 1.0 and 1.1) and 83.3 MHz (release 2.0, the chip's next grade, with every other target unchanged).
 
 ![routed layout](runs/6_final.png)
 
@@ -12,9 +12,19 @@ The block ships in two revisions. The base revision is the frozen RTL through th
 Releases
 --------
 
-Release 1.1 is the default build from commit b432407 on: `make signoff` builds it, and runs/signoff.csv holds its recorded figures (release 1.0's are kept in runs/signoff_1.0.csv). It gives the base revision spare cells, so that the revised revision can be made as a metal-only ECO once the base masks exist: flow variant `spares` (base revision) and ECO variant `metal` (revised revision). Both of its levels give SIGNOFF PASS with `--record`: the base revision on run spares-1 (29 checks pass with the lock), the revised revision on run metal-4 (30 checks pass with the lock; 0 cells added, moved, removed or resized). Release 1.1 is **released**: `signoff run --release` on each level gives SIGNOFF PASS at commit b432407 (tag release-1.1; base 30 checks pass, revised 31, lock included; runs/release.rst), and the hand-off views of both revisions are written.
+| release | grade | base revision | revised revision | state | commit |
+|---|---|---|---|---|---|
+| 1.0 | 75 MHz | route-4 | eco-5 (placed ECO) | signed off and released | 34718d4 |
+| 1.1 | 75 MHz | spares-1 (spare cells) | metal-4 (metal-only ECO) | signed off and released; **the released design** | b432407 |
+| 2.0 | 83.3 MHz | grade83-1 (in its repair round) | metal83 (not run yet) | not signed off | main |
 
-Release 1.0 is the signed-off, released design: both levels give SIGNOFF PASS with `--release` at commit 34718d4 (tag release-1.0, runs/release.rst). Its revised revision is a placed ECO (`make eco-layout`) that adds and removes cells. It is built with `FLOW_VARIANT=base ECO_VARIANT=eco`, or from its tag.
+Release 1.1 is the released design: `signoff run --release` on both of its levels gives SIGNOFF PASS at commit b432407 (runs/release.rst), and the hand-off views of both revisions are written. Its base revision has spare cells (run spares-1), and its revised revision is a metal-only ECO on them (run metal-4). Release 1.0 is released at commit 34718d4; its revised revision is a placed ECO that adds and removes cells.
+
+Release 2.0 is the 83.3 MHz grade, and it is **not signed off**. Its RTL restructuring is done and proved, its levels, limits and flow variants are in place, and its CI checks pass, but its base revision's layout (run grade83-1) has not yet reached the GDS, so neither of its levels has been signed off, and its metal-only revised revision has not been made. Release 1.1 stays the released design until both levels of release 2.0 pass. The section below gives what has been measured so far.
+
+Main's `make signoff` builds the 83.3 MHz grade: flow variant `grade83` and ECO variant `metal83`, signed off as levels `huningue_83` and `huningue_83_eco` (`signoff/huningue_83.toml`, `signoff/huningue_83_eco.toml`). Its RTL is release 1.1's with the advance loop restructured, which `make restructure-proof` proves cycle-identical to release 1.1's at every port and SRAM pin. `FLOW_VARIANT=spares` builds the same RTL at 75 MHz with release 1.1's flow (levels `huningue` and `huningue_eco`); that build is no release and has no recorded figures. runs/signoff.csv holds release 1.1's recorded figures (levels `huningue` and `huningue_eco`), where `make signoff` will add the grade's (levels `huningue_83` and `huningue_83_eco`), and runs/signoff_1.0.csv holds release 1.0's.
+
+An older release is rebuilt from a checkout of its own commit (b432407 for release 1.1, 34718d4 for release 1.0), with `make signoff` and then `make release` as its own README says. The lock now holds the grade's limits files, which those commits lack, so the sign-off's lock check fails on both levels of such a checkout until the lock's files are copied into it before the build. In a checkout of b432407, `signoff run signoff/huningue.toml --only lock` and the same for `signoff/huningue_eco.toml` failed on the two missing grade limits files (2 of 122 locked files) and passed once the lock's files were copied in (runs/grade83.rst).
 
 | | release 1.0 base | release 1.0 revised | release 1.1 base | release 1.1 revised |
 |---|---|---|---|---|
@@ -32,6 +42,25 @@ Release 1.0 is the signed-off, released design: both levels give SIGNOFF PASS wi
 ![release 1.1 base revision](runs/6_final_spares.png)
 
 Final database of run spares-1, release 1.1's base revision: the 812 spare cells are the black squares, dense in the control region where the revised revision changes the logic, in 19 clusters over the array and beside registers of every scan chain.
+
+Release 2.0: the 83.3 MHz grade
+-------------------------------
+
+Release 1.1's signed-off databases, timed at 12.0 ns with the SPEF of their sign-offs, miss by -0.834 ns, and every failing group is launched by `advance_ctrl/advance_result`, whose loop crossed the die to the result port and back (runs/critical_paths_83_spares.txt, runs/critical_paths_83_metal.txt). The RTL was restructured for it without a cycle of difference at any port or SRAM pin: the credit counter and its ready check moved beside `advance_ctrl` with copies of the drain's last valid flags, and the refill port's write pointer and ready register were restructured (specification, section "Enables"). Figures come from run grade83-1 (runs/grade83.rst; its stages' inputs are those of commit 87973f6) unless the last column names another run.
+
+| target | limit | measured | state | run |
+|---|---|---|---|---|
+| cycle-identical to release 1.1 at every port and SRAM pin | proved, both revisions | base and revised pass by k-induction (smtbmc, z3), a run on a wrong copy fails | met | `make restructure-proof` |
+| bench, coverage, mutants at 12.0 ns | as release 1.1 | 15 of 15 on RTL; 100% lines, 98.9% branches; 96.7% and 95% (the same at 13.333 ns) | met on RTL; gatesim not run | `signoff run ... --only lock,design,bench,coverage,mutants` on both grade levels (CI) |
+| the advance loop at 12.0 ns | no negative slack | placed, ideal clock: activation `csb1` +1.792 ns, weight `csb1` +1.125, `row_step` +2.490, `read_step` +2.143, `row_ready` +2.566 (release 1.1 at 12.0 ns: -0.834, -0.507, -0.218, +0.013, +0.204) | open until sign-off | grade83-1 placement |
+| refill inputs, `refill_ready` at 12.0 ns | no negative slack | placed, ideal clock: +0.277 and +0.654 ns (release 1.1 at 12.0 ns: -0.154 and +0.173) | open until sign-off | grade83-1 placement |
+| setup, hold, slew, every mode and corner | no negative slack, no pin over | global route: +0.012 ns before the antenna repair, -0.121 ns and 143 slew pins after it; the repair round on the routed database is running again after two faults (runs/grade83.rst) | open | grade83-1 |
+| clock insertion | at most 3.0 ns at every corner | 2.767 / 1.613 / 1.138 ns at ss / tt / ff with placement parasitics, skew 0.329 ns at ss | met at the tree, open until sign-off | grade83-1, `make clock-report` on the tree's database |
+| utilization at floorplan with spares, floorplan | about 46%; 72 checks | 46.03% with 854 spare cells (45.92% without); 72 of 72 on the placed database | met | grade83-1, floorplan check |
+| scan | 8 chains within one register | 8 chains of 859 | met | grade83-1 placement |
+| period in every reader | 12.0 ns in func, 40 ns in shift | the floorplan, placed, tree and global-route SDCs read `create_clock -name clk -period 12.0000`; the bench ran at 12.0 ns | met | grade83-1, grade bench |
+| DRC, LVS, IR drop, power, antennas, hand-off views, revised revision | as release 1.1 | not run yet | open | |
+
 
 Release 1.0: targets and results, base revision
 -----------------------------------------------
@@ -148,13 +177,17 @@ The plan estimated 37,000 cells. The first synthesis gives 63,400 cells (0.42 mm
 
 The block is flat, so there is no hierarchy to time flat.
 
-Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass, its hand-off views written), and release 1.1's revised revision is a metal-only ECO that routes with every other wire held and ends with a route with the router free, signed off on run metal-4 (SIGNOFF PASS, 30 checks: 0 cells added, moved, removed or resized, no net over the antenna rule, routing, DRC and LVS clean; its own checks pass); release 1.1 is the default build and is released (`--release` on both levels at commit b432407, runs/release.rst), with the hand-off views of both its revisions. RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test.
+Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass, its hand-off views written), and release 1.1's revised revision is a metal-only ECO that routes with every other wire held and ends with a route with the router free, signed off on run metal-4 (SIGNOFF PASS, 30 checks: 0 cells added, moved, removed or resized, no net over the antenna rule, routing, DRC and LVS clean; its own checks pass); release 1.1 is the default build and is released (`--release` on both levels at commit b432407, runs/release.rst), with the hand-off views of both its revisions. RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test. Since release 1.1: the 83.3 MHz grade's levels `huningue_83` and `huningue_83_eco` with their locked limits, their own design JSONs at 12.0 ns and the period in every reader of the flow (flow variants `grade83` and `metal83`); the report that gave the reason for the RTL change (release 1.1's databases at 12.0 ns, with every setup group under +0.3 ns listed); the restructured advance loop and refill port, proved cycle-identical to release 1.1's RTL for both revisions (`make restructure-proof`), with the revised patch made again on it; the grade as the default of `make signoff` and CI; the cause of release 1.1's unrepeated metal ECO (the base flow's antenna rounds named their diodes in an order that changed from session to session), fixed in both antenna rounds, with the metal ECO shown to repeat to the wire in two new folders on spares-1's database; the lock check on a checkout of release 1.1's commit, which passes once the lock's files are copied in.
 
 Open:
 
-- Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
+- Release 2.0 is not signed off. Run grade83-1 has reached detailed routing (0 violations); its repair round on the routed database stopped twice, on a diode inside a spare tie cell's padding and on long-net buffers that legalisation moved off the SRAMs (runs/grade83.rst), and it is running again with both fixed. Not yet run: the finish and GDS, the sign-off of both grade levels, the metal-only revised revision `metal83` with its repeat in a folder of another name, the own checks on the grade's layouts, its hand-off views, `make release` and a clean-checkout `make signoff` of the grade.
+- The grade's global route carries 9,009 antenna diodes after its repair (spares-1: 6,057) and reads -0.121 ns with 143 slew pins after it (spares-1: +1.139 ns, 36 pins); after detailed routing the repair round starts from -0.873 ns and 456 slew pins (spares-1: +0.468 ns, 172). The cause of the extra diodes and slew is not yet found.
+- Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. The cause was the base flow's antenna rounds, which named the same 24 diodes in another order (runs/release.rst); both antenna rounds now sort by name. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
-- CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With release 1.1 the default, CI's layout part is flow variant `spares`, which adds the revised revision's synthesis (2 minutes) and the spare cells' step (1 minute) to global placement. At commit b432407 a clean-checkout run with an empty HOME passed in 40 minutes (2,419 s) beside both release runs and a clean-checkout build; at commit a18cd13 (release 1.0 the default) one passed in 30 minutes beside the metal ECO's runs, and alone at commit 37a5f40 one took 21 minutes.
+- CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default, a clean-checkout run with an empty HOME took 38 minutes (2,271 s) beside the grade's detailed routing, 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
+
+Known weaknesses of the grade: the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; with flow variant `spares` the restructured RTL's global placement leaves 4 repair buffers of the array inside a macro halo, which the floorplan check on the globally placed database refuses, so only the grade is checked in CI; global placement takes 27 minutes on the restructured RTL against 18 on release 1.1's, since its routability loop runs 13 rounds instead of 8.
 
 Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, and the two that the metal ECO joined are 82 and 98 um from their gates; the metal ECO's held routes leave router violations between held and free wires (27 on metal-3's layout step, three of them shorts at its sign-off), so the antenna step ends with a route with the router free, which moves the wires near them (266 nets have other wires than on spares-1 in metal-4, 257 in metal-3); the held route lets the router move 133 free nets beside the spares and costs about 30 minutes a route; the header take into the activation SRAMs' csb0 pins is up to 0.82 ns slower on the spares than in eco-5; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
@@ -167,15 +200,15 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`) and the flow through global placement (flow variant `spares`, with its spare cells) with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit b432407 (release 1.1 the default; later commits change only records and documents) passed in 40 minutes (2,419 s) beside both release runs and a clean-checkout build; with release 1.0 the default, one at commit 37a5f40 passed in 21 minutes (1,263 s) with no other run on the build machine. Global placement takes most of CI: 15 minutes of it alone, 18 of it (20:15 to 20:33) in a clean-checkout build beside other runs.
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels of the default build (`signoff run signoff/huningue_83.toml ... --only lock,design,bench,coverage,mutants` and the same for `huningue_83_eco`) and the flow through global placement (flow variant `grade83`, with its spare cells) with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 4b264bc (the grade the default; later commits changed a repair-round script and documents) passed in 38 minutes (2,271 s) beside the grade's detailed routing; global placement alone takes 27 minutes of it, against 18 on release 1.1's RTL, because the routability loop runs 13 rounds instead of 8. The same run with flow variant `spares` the default (commit b6972b1, 2,417 s) failed the floorplan check on its globally placed database, with 4 repair buffers of the array inside a macro halo (see the weaknesses below).
 
-`make signoff` builds release 1.1 (flow variant `spares` and ECO variant `metal`): the base revision's GDS, runs its full sign-off, builds the revised revision by the ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns) and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. At release 1.0's commit (34718d4, tag release-1.0) the revised layout's checks copied the revised RTL again while that level's sign-off could still be reading it, so release 1.0 is rebuilt from a clean checkout of that commit with `make -k -j 1 signoff`; from commit 0ac1fae on, `make -k -j 2 signoff` builds the same design without that race. On route-4 the base flow took 2 hours 46 minutes at 8 threads (63.5 minutes of detailed routing, 39 of the repair round), the base sign-off 47 minutes and the base revision's own checks about 10; the ECO took 75 minutes at 4 threads (eco-4; its timing, antenna and finish steps 41 minutes in eco-5) and the revised level's sign-off 49 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
+`make signoff` builds the default, the 83.3 MHz grade (flow variant `grade83` and ECO variant `metal83`): the base revision's GDS, runs its full sign-off, builds the revised revision by the metal-only ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make restructure-proof` (the restructured RTL against release 1.1's), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns), `make critical-paths` and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. On run grade83-1 the base flow took about 4 hours at 8 threads (27 minutes of global placement, 84 of detailed routing); on route-4, release 1.0's, it took 2 hours 46 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
-Release 1.1 is the default of every target: flow variant `spares` (the base flow with `flow/spares.tcl` after global placement and one more repair pass after the antenna rounds), its sign-off (`signoff/huningue.toml`, variant `spares`), the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`) and the revised level's sign-off (`signoff/huningue_eco.toml`, variant `metal` on base `spares`, which includes `signoff/huningue_eco_metal.toml`). Release 1.0's design is built by the same targets with `FLOW_VARIANT=base ECO_VARIANT=eco` (its revised level then includes `signoff/huningue_eco_eco.toml`; give the sign-off `-D variant=base` and `-D variant=eco -D base=base`), or from its tag; its recorded figures are in runs/signoff_1.0.csv, and `make release` compares with runs/signoff.csv, which holds release 1.1's. Release 1.1's figures were recorded step by step, not by one `make signoff`: spares-1 started from route-4's global placement, whose inputs are unchanged, and its steps and metal-4's ran as the Makefile runs them (runs/spares.rst, runs/metal.rst). The metal ECO's layout, timing and antenna steps took 44 minutes at 4 threads on metal-3 (four held routes); metal-4's antenna step (three held routes and the last route) 35 minutes and the finish and GDS 6; the revised level's sign-off 52 minutes at 7 threads. A clean-checkout `make -k -j 2 signoff` of release 1.1 took 4 hours 48 minutes on the 15-core build machine, beside other runs for its first three hours (runs/release.rst).
+Every target follows `FLOW_VARIANT`: `grade83` (the default) and `spares` are the base flow with `flow/spares.tcl` after global placement and one more repair pass after the antenna rounds, at 12.0 and 13.333 ns, and `base` is release 1.0's flow. The revised revision follows `ECO_VARIANT` (`metal83` on `grade83`, `metal` on `spares`, `eco` on `base`), and every ECO variant named `metal*` is the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`). The grade's variants take `FUNC_PERIOD_NS` = 12.0, which the SDC reads in the flow's own sessions and in func mode where the sign-off gives no period, and ABC's clock period of 12,000 ps; scan shift stays at 40 ns. The levels follow the variant: `huningue_83` and `huningue_83_eco` for the grade, `huningue` and `huningue_eco` otherwise, each including its locked limits and `signoff/huningue_entries.toml` (the shift-mode port budgets, scan ports, macros, crossings and scan entries that every level shares).
 
-`make critical-paths` writes the worst paths at sign-off (the five worst setup groups in func at ss, the worst hold path at ff, and the worst path of each port group in both modes) from the sign-off's SPEF, one corner per session; make signoff runs it for both levels.
+`make critical-paths` writes the worst paths at sign-off (the five worst setup groups in func at ss, every setup group under +0.3 ns (`CRITICAL_NEAR_NS`), the worst hold path at ff, and the worst path of each port group in both modes) from the sign-off's SPEF, one corner per session, at the periods of the level's sign-off configuration (`CRITICAL_SIGNOFF`); make signoff runs it for both levels.
 
-Other targets: `make cases` and `make eco-cases` (regenerate tests/cases from the models), `make eco-rtl` and `make eco-tests` (the revised RTL and bench in build/eco), `make eco-synth`, `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make grt` (stops before detailed routing), `make eco` (detailed routing and the repair round on the routed database), `make route`, `make final`, `make gds`, `make early`, `make picture`, `make eco-picture`. A stage of the base revision runs again only when the content of its scripts or its section of flow/config.mk changes; the ECO's steps follow the dates of their files. `signoff run signoff/huningue.toml -D variant=NAME` judges another flow variant.
+Other targets: `make cases` and `make eco-cases` (regenerate tests/cases from the models), `make eco-rtl` and `make eco-tests` (the revised RTL and bench in build/eco), `make eco-synth`, `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make grt` (stops before detailed routing), `make eco` (detailed routing and the repair round on the routed database), `make route`, `make final`, `make gds`, `make early`, `make picture`, `make eco-picture`. A stage of the base revision runs again only when the content of its scripts or its section of flow/config.mk changes; the ECO's steps follow the dates of their files. `signoff run signoff/huningue_83.toml -D variant=NAME` judges another flow variant at the grade, and `signoff/huningue.toml` at 75 MHz.
 
 Layout of the repository
 ------------------------
@@ -184,7 +217,7 @@ Layout of the repository
 |---|---|
 | rtl/ | the RTL, one module per file |
 | eco/ | the revised revision: RTL and bench patches, its bench list and the ECO layout scripts |
-| formal/ | the equivalence proofs of the surviving mutants |
+| formal/ | the equivalence proofs of the surviving mutants, and the proof that the restructured RTL matches release 1.1's |
 | tb/ | the self-checking testbench and the four-state reset bench |
 | model/ | the cycle-exact reference model and the case generator |
 | tests/cases/ | stimulus and expected traces, generated by model/gen_cases.py and model/gen_eco_cases.py |
