@@ -67,6 +67,19 @@ The flow's detailed placement report (ideal clock, placement parasitics, test in
      - +0.173
      - +0.654
 
+Global placement spread the cells further than on release 1.1's RTL. Its routability loop kept finding a slightly lower congestion and ran 13 rounds instead of 8, and inflated the cells by 76% against 51%:
+
+::
+
+    grade83-1   [INFO GPL-1003] Routability mode iteration count: 2119
+                [INFO GPL-1012] Total routability artificial inflation: 390257.75 (+76.45%)
+                [INFO GPL-0101]    Iter: 2457, overflow: 0.194, keep resizer changes at: 1, HPWL: 2791998952
+    spares-1    [INFO GPL-1003] Routability mode iteration count: 970
+                [INFO GPL-1012] Total routability artificial inflation: 259900.39 (+50.94%)
+                [INFO GPL-0101]    Iter: 1339, overflow: 0.194, keep resizer changes at: 1, HPWL: 2278974554
+
+The wire length followed: 3.97 m of half-perimeter after detailed placement against 3.39 m, and 5.61 m of global route against 4.84 m, while the global route used at most 35% of any layer. About 150 cells of the processing element in row 0, column 0 were placed in the north-west corner above the activation SRAMs (x below 520 um, y above 1,430 um), next to the first activation SRAM's read pins, where release 1.1's placement had none. The longer wires are the likely cause of the extra antenna diodes and slew pins below (not yet shown); a trial placement without the routability loop (``GPL_ROUTABILITY_DRIVEN=0``, in a build folder of its own) was started to judge it at global route.
+
 The loop's endpoints are now reached first from ``credit_q``, the credit register at the east edge, whose path to ``credit_ready`` starts at a register and crosses the die once. The placed SDC reads ``create_clock -name clk -period 12.0000``.
 
 Clock tree and global route

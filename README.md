@@ -182,7 +182,7 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 Open:
 
 - Release 2.0 is not signed off. Run grade83-1 has reached detailed routing (0 violations); its repair round on the routed database stopped twice, on a diode inside a spare tie cell's padding and on long-net buffers that legalisation moved off the SRAMs (runs/grade83.rst), and it is running again with both fixed. Not yet run: the finish and GDS, the sign-off of both grade levels, the metal-only revised revision `metal83` with its repeat in a folder of another name, the own checks on the grade's layouts, its hand-off views, `make release` and a clean-checkout `make signoff` of the grade.
-- The grade's global route carries 9,009 antenna diodes after its repair (spares-1: 6,057) and reads -0.121 ns with 143 slew pins after it (spares-1: +1.139 ns, 36 pins); after detailed routing the repair round starts from -0.873 ns and 456 slew pins (spares-1: +0.468 ns, 172). The cause of the extra diodes and slew is not yet found.
+- The grade's global route carries 9,009 antenna diodes after its repair (spares-1: 6,057) and reads -0.121 ns with 143 slew pins after it (spares-1: +1.139 ns, 36 pins); after detailed routing the repair round starts from -0.873 ns and 456 slew pins (spares-1: +0.468 ns, 172). Global placement inflated the cells by 76% in its routability loop (spares-1: 51%), and the wires are 16% longer at global route; that is the likely cause, not yet shown. A trial without the routability loop is being judged at global route (runs/grade83.rst).
 - Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. The cause was the base flow's antenna rounds, which named the same 24 diodes in another order (runs/release.rst); both antenna rounds now sort by name. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default, a clean-checkout run with an empty HOME took 38 minutes (2,271 s) beside the grade's detailed routing, 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
