@@ -80,7 +80,7 @@ Global placement spread the cells further than on release 1.1's RTL. Its routabi
 
 The wire length followed: 3.97 m of half-perimeter after detailed placement against 3.39 m, and 5.61 m of global route against 4.84 m, while the global route used at most 35% of any layer. About 150 cells of the processing element in row 0, column 0 were placed in the north-west corner above the activation SRAMs (x below 520 um, y above 1,430 um), next to the first activation SRAM's read pins, where release 1.1's placement had none. The longer wires are the likely cause of the extra antenna diodes and slew pins below (not yet shown); a trial placement without the routability loop (``GPL_ROUTABILITY_DRIVEN=0``, in a build folder of its own) was started to judge it at global route.
 
-The loop's endpoints are now reached first from ``credit_q``, the credit register at the east edge, whose path to ``credit_ready`` starts at a register and crosses the die once. The placed SDC reads ``create_clock -name clk -period 12.0000``.
+The loop's endpoints are now reached first from ``credit_q``, the credit register at the east edge, whose path to ``credit_ready`` starts at a register and crosses the die once. The placed SDC reads ``create_clock -name clk -period 12.0000``. ``make early PLACED_STAGE=3_place`` (``signoff run signoff/huningue_83.toml --early`` on the placed database) gives SIGNOFF PARTIAL with lock, exceptions, constrained, sdc and placement passing in every mode and corner, and the floorplan check passes 72 of 72.
 
 Clock tree and global route
 ---------------------------
