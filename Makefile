@@ -85,7 +85,7 @@ SYNTH_STAMP := $(call stamp,synth,$(RTL),DESIGN CORNERS SYNTHESIS)
 SDC_STAMP := $(call stamp,sdc,$(SDC),)
 FLOORPLAN_STAMP := $(call stamp,floorplan,flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl,FLOORPLAN)
-PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/control_region.tcl flow/scan_stitch.tcl flow/sram_pins.tcl \
+PLACE_STAMP := $(call stamp,place,flow/global_place.tcl flow/halo_clear.tcl flow/control_region.tcl flow/scan_stitch.tcl flow/sram_pins.tcl \
   flow/detail_place.tcl flow/padding.tcl,PLACEMENT)
 CTS_STAMP := $(call stamp,cts,flow/clock_tree.tcl flow/post_cts.tcl flow/padding.tcl,CLOCK TREE)
 ROUTE_STAMP := $(call stamp,route,flow/global_route.tcl flow/antenna.tcl flow/padding.tcl,ROUTING)
