@@ -60,7 +60,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # PLACEMENT
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Without the routability loop. At 12.0 ns the loop ran 13 rounds, inflated the cells by 76% and
+# left 5.61 m of global route (run grade83-1); without it the grade's trial placement gave 4.50 m,
+# no overflow on any layer (at most 25% of a layer) and more setup slack at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 # The placement improver ignores the control region
