@@ -113,9 +113,54 @@ Detailed routing took 84 minutes at 8 threads and ended with 0 violations (spare
 
 A diode of the global route's antenna repair (``ANTENNA_9265``) abutted the fixed spare tie cell ``spare_tie_162``, inside the tie's padding, and the legalisation locked it in place. It was the only placed cell beside a tie cell on the routed database. The round now leaves such a cell free to move (commit a60ae78).
 
-Run again from the routed database, the first pass reached +0.104 ns on estimates and routed its 246 changed nets, but the second pass read -2.905 ns, TNS -17.5 ns and 312 slew pins on the new extraction, 2.74 ns of slew on a read-data net of an activation SRAM among them. The first pass had put 21 long-net buffers at the midpoints between driver and loads, several of them on the activation SRAMs and the west weight SRAM, and legalisation moved cells by up to 163 um (``eco_long_9`` from (972.7, 1337.1) on ``g_row[1]``'s macro to (972.9, 1436.2) above it, ``eco_long_20`` from (816.1, 1587.3) on the weight SRAM to (816.0, 1517.8)), so the wires behind them were far longer than the estimate that had placed them. A long-net buffer now starts at the nearest point outside the macro and its halo (commit 87973f6), and the repair round runs again from the routed database. The second pass of the stopped run had reached +0.009 ns on estimates before it was stopped.
+Run again from the routed database, the first pass reached +0.104 ns on estimates and routed its 246 changed nets, but the second pass read -2.905 ns, TNS -17.5 ns and 312 slew pins on the new extraction, 2.74 ns of slew on a read-data net of an activation SRAM among them. The first pass had put 21 long-net buffers at the midpoints between driver and loads, several of them on the activation SRAMs and the west weight SRAM, and legalisation moved cells by up to 163 um (``eco_long_9`` from (972.7, 1337.1) on ``g_row[1]``'s macro to (972.9, 1436.2) above it, ``eco_long_20`` from (816.1, 1587.3) on the weight SRAM to (816.0, 1517.8)), so the wires behind them were far longer than the estimate that had placed them. A long-net buffer now starts at the nearest point outside the macro and its halo (commit 87973f6), and the repair round ran again from the routed database. The second pass of the stopped run had reached +0.009 ns on estimates before it was stopped.
+
+With the buffers outside the macros, the first pass again reached +0.104 ns on estimates, but the second pass again read -2.924 ns and 189 slew pins on the new extraction, so the buffers' places were not the main cause. The worst path stays inside the processing element of row 0, column 0 (``valid_q`` to ``product_q[13]``): a ``buf_16`` that the first pass added drives a 0.50 pF net, and its load, an ``inv_2``, reads 1.75 ns more, most of it the wire. That element's cells lie on both sides of the activation SRAMs (see Placement), so its nets run around the macros while the placement estimates that the repair works from run straight across them. The second pass then repaired to +0.050 ns on estimates, and after its routing and the antenna rounds (23 and 2 nets, 25 and 2 diodes) the third pass read -0.794 ns, TNS -3.4 ns and 70 slew pins. The run was stopped there, because the placement had to change.
+
+Trial placement without the routability loop
+--------------------------------------------
+
+A trial of flow variant ``grade83`` with ``GPL_ROUTABILITY_DRIVEN=0`` on the command line, in a build folder of its own, ran from synthesis to global route (commit 87973f6 otherwise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grade83-1
+     - trial
+     - spares-1 (75 MHz)
+   * - global placement
+     - 26.7 min, 13 routability rounds, HPWL 2.79 m
+     - 15.6 min, HPWL 2.25 m
+     - 17.6 min, 8 rounds, HPWL 2.28 m
+   * - PE(0,0) cells west of the array (x under 1,300 um)
+     - 209, about 150 of them in the north-west corner
+     - 6
+     - 236, none in the corner
+   * - detailed placement, flow mode, ideal clock
+     - -0.18 ns, TNS -0.48
+     - -0.03 ns, TNS -0.03
+     - +1.25 ns at 13.333
+   * - after the clock tree's repair
+     - +0.016 ns
+     - +0.029 ns
+     -
+   * - global route
+     - 5.61 m, no overflow, met1 34.8%
+     - 4.50 m, no overflow, met1 24.6%
+     - 4.84 m, no overflow
+   * - setup before and after the antenna repair
+     - +0.012 / -0.121 ns
+     - +0.080 / +0.082 ns
+     - +1.210 / +1.139 ns
+   * - antenna diodes, slew pins after the last antenna round
+     - 9,182, 143
+     - 7,125, 57
+     - 6,152, 36
+
+The trial's globally placed database failed the floorplan check on 8 repair buffers inside macro halos, which global placement's hook now moves out (``flow/halo_clear.tcl``, commit 05ebe16; the check then passes 72 of 72 on the same database). Both changes are in the flow (``GPL_ROUTABILITY_DRIVEN = 0`` in ``flow/config.mk``), and run grade83-2 started from global placement with them. Its worst paths at global route remain the refill inputs and the multiply stage of the processing elements, both within 0.1 ns of the period, so the repair round on the routed database must again recover what detailed routing costs (0.9 ns on grade83-1, 0.7 ns on spares-1).
 
 Not run yet
 -----------
 
-The rest of the flow (repair round, finish and GDS), the grade's sign-off of both levels, the metal-only ECO ``metal83`` and its repeat in a second folder, the own checks on the final layouts, the hand-off views and the release. See the README for what stays open.
+Run grade83-2 (commit 2d0f39a) was started from global placement at the end of the session and had not reached detailed routing. The rest of the flow (repair round, finish and GDS), the grade's sign-off of both levels, the metal-only ECO ``metal83`` and its repeat in a second folder, the own checks on the final layouts, the hand-off views and the release. See the README for what stays open.

@@ -16,11 +16,11 @@ Releases
 |---|---|---|---|---|---|
 | 1.0 | 75 MHz | route-4 | eco-5 (placed ECO) | signed off and released | 34718d4 |
 | 1.1 | 75 MHz | spares-1 (spare cells) | metal-4 (metal-only ECO) | signed off and released; **the released design** | b432407 |
-| 2.0 | 83.3 MHz | grade83-1 (in its repair round) | metal83 (not run yet) | not signed off | main |
+| 2.0 | 83.3 MHz | grade83-2 (started from global placement) | metal83 (not run yet) | not signed off | main |
 
 Release 1.1 is the released design: `signoff run --release` on both of its levels gives SIGNOFF PASS at commit b432407 (runs/release.rst), and the hand-off views of both revisions are written. Its base revision has spare cells (run spares-1), and its revised revision is a metal-only ECO on them (run metal-4). Release 1.0 is released at commit 34718d4; its revised revision is a placed ECO that adds and removes cells.
 
-Release 2.0 is the 83.3 MHz grade, and it is **not signed off**. Its RTL restructuring is done and proved, its levels, limits and flow variants are in place, and its CI checks pass, but its base revision's layout (run grade83-1) has not yet reached the GDS, so neither of its levels has been signed off, and its metal-only revised revision has not been made. Release 1.1 stays the released design until both levels of release 2.0 pass. The section below gives what has been measured so far.
+Release 2.0 is the 83.3 MHz grade, and it is **not signed off**. Its RTL restructuring is done and proved, its levels, limits and flow variants are in place, and its CI checks pass, but its base revision's layout has not yet reached the GDS (run grade83-1 was stopped in its repair round at -0.794 ns, and run grade83-2 started from a new global placement), so neither of its levels has been signed off, and its metal-only revised revision has not been made. Release 1.1 stays the released design until both levels of release 2.0 pass. The section below gives what has been measured so far.
 
 Main's `make signoff` builds the 83.3 MHz grade: flow variant `grade83` and ECO variant `metal83`, signed off as levels `huningue_83` and `huningue_83_eco` (`signoff/huningue_83.toml`, `signoff/huningue_83_eco.toml`). Its RTL is release 1.1's with the advance loop restructured, which `make restructure-proof` proves cycle-identical to release 1.1's at every port and SRAM pin. `FLOW_VARIANT=spares` builds the same RTL at 75 MHz with release 1.1's flow (levels `huningue` and `huningue_eco`); that build is no release and has no recorded figures. runs/signoff.csv holds release 1.1's recorded figures (levels `huningue` and `huningue_eco`), where `make signoff` will add the grade's (levels `huningue_83` and `huningue_83_eco`), and runs/signoff_1.0.csv holds release 1.0's.
 
@@ -54,7 +54,7 @@ Release 1.1's signed-off databases, timed at 12.0 ns with the SPEF of their sign
 | bench, coverage, mutants at 12.0 ns | as release 1.1 | 15 of 15 on RTL; 100% lines, 98.9% branches; 96.7% and 95% (the same at 13.333 ns) | met on RTL; gatesim not run | `signoff run ... --only lock,design,bench,coverage,mutants` on both grade levels (CI) |
 | the advance loop at 12.0 ns | no negative slack | placed, ideal clock: activation `csb1` +1.792 ns, weight `csb1` +1.125, `row_step` +2.490, `read_step` +2.143, `row_ready` +2.566 (release 1.1 at 12.0 ns: -0.834, -0.507, -0.218, +0.013, +0.204) | open until sign-off | grade83-1 placement |
 | refill inputs, `refill_ready` at 12.0 ns | no negative slack | placed, ideal clock: +0.277 and +0.654 ns (release 1.1 at 12.0 ns: -0.154 and +0.173) | open until sign-off | grade83-1 placement |
-| setup, hold, slew, every mode and corner | no negative slack, no pin over | global route: +0.012 ns before the antenna repair, -0.121 ns and 143 slew pins after it; the repair round on the routed database is running again after two faults (runs/grade83.rst) | open | grade83-1 |
+| setup, hold, slew, every mode and corner | no negative slack, no pin over | grade83-1: +0.012 ns at global route, -0.873 ns after detailed routing, -0.794 ns and 70 slew pins in the third pass of the repair round, where it was stopped; trial without the routability loop: +0.082 ns after the antenna repair | open | grade83-1, trial (runs/grade83.rst) |
 | clock insertion | at most 3.0 ns at every corner | 2.767 / 1.613 / 1.138 ns at ss / tt / ff with placement parasitics, skew 0.329 ns at ss | met at the tree, open until sign-off | grade83-1, `make clock-report` on the tree's database |
 | utilization at floorplan with spares, floorplan | about 46%; 72 checks | 46.03% with 854 spare cells (45.92% without); 72 of 72 on the placed database | met | grade83-1, floorplan check |
 | scan | 8 chains within one register | 8 chains of 859 | met | grade83-1 placement |
@@ -181,13 +181,13 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 
 Open:
 
-- Release 2.0 is not signed off. Run grade83-1 has reached detailed routing (0 violations); its repair round on the routed database stopped twice, on a diode inside a spare tie cell's padding and on long-net buffers that legalisation moved off the SRAMs (runs/grade83.rst), and it is running again with both fixed. Not yet run: the finish and GDS, the sign-off of both grade levels, the metal-only revised revision `metal83` with its repeat in a folder of another name, the own checks on the grade's layouts, its hand-off views, `make release` and a clean-checkout `make signoff` of the grade.
-- The grade's global route carries 9,009 antenna diodes after its repair (spares-1: 6,057) and reads -0.121 ns with 143 slew pins after it (spares-1: +1.139 ns, 36 pins); after detailed routing the repair round starts from -0.873 ns and 456 slew pins (spares-1: +0.468 ns, 172). Global placement inflated the cells by 76% in its routability loop (spares-1: 51%), and the wires are 16% longer at global route; that is the likely cause, not yet shown. A trial without the routability loop is being judged at global route (runs/grade83.rst).
+- Release 2.0 is not signed off. Run grade83-1 reached detailed routing (0 violations), but its repair round on the routed database could not recover the wires of a placement whose routability loop had spread the cells (76% inflation, 16% longer global route than release 1.1's, part of PE(0,0) across the activation SRAMs): after two faults of the round were fixed (a diode inside a spare tie cell's padding, long-net buffers placed on the SRAMs), its third pass still read -0.794 ns with 70 slew pins (runs/grade83.rst). A trial without the routability loop gave 4.50 m of global route against 5.61 m and +0.082 ns after the antenna repair against -0.121 ns, so global placement now runs without it, and run grade83-2 started from global placement at the end of the session. Not yet run: its detailed routing, repair round, finish and GDS, the sign-off of both grade levels, the metal-only revised revision `metal83` with its repeat in a folder of another name, the own checks on the grade's layouts, its hand-off views, `make release` and a clean-checkout `make signoff` of the grade.
+- The grade's timing is tight before routing: at global route its worst paths (the refill inputs and the processing elements' multiply stage) are within 0.1 ns of the period, and detailed routing cost 0.9 ns on grade83-1, so the repair round must recover that on the routed database.
 - Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. The cause was the base flow's antenna rounds, which named the same 24 diodes in another order (runs/release.rst); both antenna rounds now sort by name. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default, a clean-checkout run with an empty HOME took 38 minutes (2,271 s) beside the grade's detailed routing, 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
 
-Known weaknesses of the grade: the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; with flow variant `spares` the restructured RTL's global placement leaves 4 repair buffers of the array inside a macro halo, which the floorplan check on the globally placed database refuses, so only the grade is checked in CI; global placement takes 27 minutes on the restructured RTL against 18 on release 1.1's, since its routability loop runs 13 rounds instead of 8.
+Known weaknesses of the grade: the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; global placement's timing-driven repair leaves buffers inside macro halos (4 on flow variant `spares`, 8 in the grade's trial), which its hook now moves to the nearest place outside before legalisation; with the routability loop, global placement took 27 minutes on the restructured RTL against 18 on release 1.1's (13 rounds instead of 8); without it, as the flow now runs, it took 16 minutes in the trial, and CI has not yet been timed with it.
 
 Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, and the two that the metal ECO joined are 82 and 98 um from their gates; the metal ECO's held routes leave router violations between held and free wires (27 on metal-3's layout step, three of them shorts at its sign-off), so the antenna step ends with a route with the router free, which moves the wires near them (266 nets have other wires than on spares-1 in metal-4, 257 in metal-3); the held route lets the router move 133 free nets beside the spares and costs about 30 minutes a route; the header take into the activation SRAMs' csb0 pins is up to 0.82 ns slower on the spares than in eco-5; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
@@ -200,7 +200,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels of the default build (`signoff run signoff/huningue_83.toml ... --only lock,design,bench,coverage,mutants` and the same for `huningue_83_eco`) and the flow through global placement (flow variant `grade83`, with its spare cells) with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 4b264bc (the grade the default; later commits changed a repair-round script and documents) passed in 38 minutes (2,271 s) beside the grade's detailed routing; global placement alone takes 27 minutes of it, against 18 on release 1.1's RTL, because the routability loop runs 13 rounds instead of 8. The same run with flow variant `spares` the default (commit b6972b1, 2,417 s) failed the floorplan check on its globally placed database, with 4 repair buffers of the array inside a macro halo (see the weaknesses below).
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels of the default build (`signoff run signoff/huningue_83.toml ... --only lock,design,bench,coverage,mutants` and the same for `huningue_83_eco`) and the flow through global placement (flow variant `grade83`, with its spare cells) with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 4b264bc (the grade the default; later commits changed a repair-round script and documents) passed in 38 minutes (2,271 s) beside the grade's detailed routing; global placement alone takes 27 minutes of it, against 18 on release 1.1's RTL, because the routability loop runs 13 rounds instead of 8. The same run with flow variant `spares` the default (commit b6972b1, 2,417 s) failed the floorplan check on its globally placed database, with 4 repair buffers of the array inside a macro halo, which global placement's hook now moves out (`flow/halo_clear.tcl`).
 
 `make signoff` builds the default, the 83.3 MHz grade (flow variant `grade83` and ECO variant `metal83`): the base revision's GDS, runs its full sign-off, builds the revised revision by the metal-only ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make restructure-proof` (the restructured RTL against release 1.1's), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns), `make critical-paths` and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. On run grade83-1 the base flow took about 4 hours at 8 threads (27 minutes of global placement, 84 of detailed routing); on route-4, release 1.0's, it took 2 hours 46 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
