@@ -208,7 +208,7 @@ The plan for the 83.3 MHz grade (release 2.0: both revisions at a 12.0 ns functi
    * - G1
      - The period reached only the sign-off's mode entries. The design JSON still gave ``clk`` at 13.333 ns, the sign-off passes that period to every bench run, and the power check fails a workload more than 1% slower than the 12.0 ns clock, so neither grade level could pass. The flow's own readers (the SDC's default in the flow, ABC's clock period, the repair and ECO sessions, the SDC that the metal ECO takes from its base, the critical-path report and the hand-off timing models) would also have stayed at 13.333 ns.
      - Each grade level has its own design JSON with ``clk`` at 12.0 ns (``design_83.json``, ``eco/design_83.json``). Flow variants ``grade83`` and ``metal83`` set ``FUNC_PERIOD_NS`` to 12.0, which the SDC takes in the flow and in func mode where no mode period is given, and ABC's clock period to 12,000 ps. Shift stays at 40 ns. The repair and ECO sessions read the SDC that the flow wrote, the critical-path report takes each mode's period from the level's sign-off configuration, and the hand-off views read ``FUNC_PERIOD_NS``.
-     - the first ``grade83`` floorplan's SDC reads ``create_clock -name clk -period 12.0000``; ``signoff run signoff/huningue_83.toml --only lock,design,bench``: the bench passes at 12.0 ns (15 of 15); the grade's sign-off power check (see runs/grade83.rst)
+     - the first ``grade83`` floorplan's SDC reads ``create_clock -name clk -period 12.0000``; ``signoff run signoff/huningue_83.toml --only lock,design,bench``: the bench passes at 12.0 ns (15 of 15); the grade's sign-off power check (not yet run)
    * - G2
      - The lock holds the grade's limits files, which release 1.1's commit lacks, so the lock check fails on both 1.1 levels in a checkout of that commit, and 1.1 could not be rebuilt or released again as the README said.
      - The README's instructions for every older release copy the lock's files into its checkout before the build.
@@ -216,7 +216,7 @@ The plan for the 83.3 MHz grade (release 2.0: both revisions at a 12.0 ns functi
    * - G3
      - Besides the activation ``csb1`` pins, four more groups of the advance loop miss or come near at 12.0 ns (weight ``csb1`` -0.51 ns, ``row_step`` -0.22, ``read_step`` +0.01, ``row_ready`` +0.20), and useful skew at the ``csb1`` pins is capped near 0.59 ns by the 3.0 ns insertion limit, so it can only trim the loop.
      - The loop is closed in the RTL: the credit counter and its ready check move beside ``advance_ctrl`` with copies of the drain's last valid flags, so that no path of the loop crosses to the result port, and ``advance_result`` no longer launches it.
-     - ``make critical-paths`` on release 1.1's databases at 12.0 ns (runs/critical_paths_83_spares.txt: all seven groups under +0.3 ns are launched by ``advance_result`` or the old credit counter); the grade's placed and signed-off timing (runs/grade83.rst)
+     - ``make critical-paths`` on release 1.1's databases at 12.0 ns (runs/critical_paths_83_spares.txt: all seven groups under +0.3 ns are launched by ``advance_result`` or the old credit counter); run grade83-1's placed timing in func at ss: the loop's groups at +1.1 to +2.9 ns, reached first from the credit register at the east edge (runs/grade83.rst); the grade's sign-off is not yet run
    * - G4
      - A miter whose cut leaves the source of a copied drain flag outside turns the two copies into independent free inputs, and the proof fails for no fault. An assumption that ties them would be unsound.
      - The proof's cut lies at the top ports and SRAM pins, so both whole designs are inside it, and each copied or moved register is related to its source by a lemma that the induction checks.
@@ -224,4 +224,4 @@ The plan for the 83.3 MHz grade (release 2.0: both revisions at a 12.0 ns functi
    * - G5
      - Moving the refill capture flops west to gain the refill inputs' 0.15 ns costs the revised revision's header take into ``row_ready``, which has about +0.43 ns at 12.0 ns, since a millimetre more wire costs about 0.9 ns.
      - The refill inputs are closed by logic alone: the write pointer's step is computed ahead from flops, so ``refill_valid`` only selects it, and the capture flops stay in the control region.
-     - the ``refill_inputs`` port group of the grade's critical paths, and ``make header-paths`` on the grade's databases (runs/grade83.rst)
+     - run grade83-1's placed timing: refill inputs +0.277 ns and ``refill_ready`` +0.654 ns (release 1.1 at 12.0 ns: -0.154 and +0.173); the grade's critical paths at sign-off and ``make header-paths`` on its revised revision are not yet run
