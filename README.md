@@ -202,7 +202,7 @@ The test command, which CI runs:
 
 It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels of the default build (`signoff run signoff/huningue_83.toml ... --only lock,design,bench,coverage,mutants` and the same for `huningue_83_eco`) and the flow through global placement (flow variant `grade83`, with its spare cells) with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 4b264bc (the grade the default; later commits changed a repair-round script and documents) passed in 38 minutes (2,271 s) beside the grade's detailed routing; global placement alone takes 27 minutes of it, against 18 on release 1.1's RTL, because the routability loop runs 13 rounds instead of 8. The same run with flow variant `spares` the default (commit b6972b1, 2,417 s) failed the floorplan check on its globally placed database, with 4 repair buffers of the array inside a macro halo, which global placement's hook now moves out (`flow/halo_clear.tcl`).
 
-`make signoff` builds the default, the 83.3 MHz grade (flow variant `grade83` and ECO variant `metal83`): the base revision's GDS, runs its full sign-off, builds the revised revision by the metal-only ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make restructure-proof` (the restructured RTL against release 1.1's), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns), `make critical-paths` and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. On run grade83-1 the base flow took about 4 hours at 8 threads (27 minutes of global placement, 84 of detailed routing); on route-4, release 1.0's, it took 2 hours 46 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
+`make signoff` builds the default, the 83.3 MHz grade (flow variant `grade83` and ECO variant `metal83`): the base revision's GDS, runs its full sign-off, builds the revised revision by the metal-only ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make restructure-proof` (the restructured RTL against release 1.1's), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns), `make critical-paths` and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. On run grade83-1, at 8 threads, global placement took 27 minutes (15 without the routability loop, as the flow now runs), the clock tree 4, global routing 20 and detailed routing 84; the whole base flow of route-4, release 1.0's, took 2 hours 46 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
 Every target follows `FLOW_VARIANT`: `grade83` (the default) and `spares` are the base flow with `flow/spares.tcl` after global placement and one more repair pass after the antenna rounds, at 12.0 and 13.333 ns, and `base` is release 1.0's flow. The revised revision follows `ECO_VARIANT` (`metal83` on `grade83`, `metal` on `spares`, `eco` on `base`), and every ECO variant named `metal*` is the metal-only ECO (`eco/metal.tcl`, `eco/metal_timing.tcl`, `eco/metal_antenna.tcl`). The grade's variants take `FUNC_PERIOD_NS` = 12.0, which the SDC reads in the flow's own sessions and in func mode where the sign-off gives no period, and ABC's clock period of 12,000 ps; scan shift stays at 40 ns. The levels follow the variant: `huningue_83` and `huningue_83_eco` for the grade, `huningue` and `huningue_eco` otherwise, each including its locked limits and `signoff/huningue_entries.toml` (the shift-mode port budgets, scan ports, macros, crossings and scan entries that every level shares).
 
