@@ -187,7 +187,7 @@ Open:
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default, a clean-checkout run with an empty HOME took 38 minutes (2,271 s) beside the grade's detailed routing, 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
 
-Known weaknesses of the grade: the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; global placement's timing-driven repair leaves buffers inside macro halos (4 on flow variant `spares`, 8 in the grade's trial), which its hook now moves to the nearest place outside before legalisation; with the routability loop, global placement took 27 minutes on the restructured RTL against 18 on release 1.1's (13 rounds instead of 8); without it, as the flow now runs, it took 16 minutes in the trial, and CI has not yet been timed with it.
+Known weaknesses of the grade: `formal/restructure_miter.sv` and `formal/restructure.py` repeat much of the mutant proofs' miter and job writer with their own instance names and a stricter SRAM pin check, where one shared file could serve both; the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; global placement's timing-driven repair leaves buffers inside macro halos (4 on flow variant `spares`, 8 in the grade's trial), which its hook now moves to the nearest place outside before legalisation; with the routability loop, global placement took 27 minutes on the restructured RTL against 18 on release 1.1's (13 rounds instead of 8); without it, as the flow now runs, it took 16 minutes in the trial, and CI has not yet been timed with it.
 
 Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, and the two that the metal ECO joined are 82 and 98 um from their gates; the metal ECO's held routes leave router violations between held and free wires (27 on metal-3's layout step, three of them shorts at its sign-off), so the antenna step ends with a route with the router free, which moves the wires near them (266 nets have other wires than on spares-1 in metal-4, 257 in metal-3); the held route lets the router move 133 free nets beside the spares and costs about 30 minutes a route; the header take into the activation SRAMs' csb0 pins is up to 0.82 ns slower on the spares than in eco-5; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
