@@ -1,7 +1,7 @@
 Run grade83-1: the 83.3 MHz grade's base revision
 ==================================================
 
-Run grade83-1 is flow variant ``grade83`` (release 2.0's base revision: the restructured RTL with spare cells at a 12.0 ns functional clock) at 8 threads, from synthesis to the GDS in one build folder, each stage started by make as the Makefile runs it (every stage's inputs are those of commit 87973f6; the stages up to detailed routing ran before that commit, on inputs of the same content).
+Run grade83-1 is flow variant ``grade83`` (release 2.0's base revision: the restructured RTL with spare cells at a 12.0 ns functional clock) at 8 threads, from synthesis into the repair round on the routed database, where it was stopped, in one build folder, each stage started by make as the Makefile runs it (every stage's inputs are those of commit 87973f6; the stages up to detailed routing ran before that commit, on inputs of the same content).
 
 Why the RTL changed
 -------------------
@@ -21,6 +21,8 @@ Release 1.1's signed-off databases were timed at 12.0 ns with the SPEF of their 
       +0.288      27   2.662   7.770   0.418  wire    result_port/credit_count[0]$_DFF_PN0_/Q -> act_store/g_row[4].sram/sram_macro/csb1
 
 ``advance_result`` (``sdfrtp_4``, 1.30 ns from clock to Q under its 65 result-register enables) chose ``credit_ready`` in ``result_port`` at the east edge, which returned to ``advance_ctrl`` and fanned out as ``read_enable``. Two thirds of each path was the buffering of that round trip. The refill inputs missed too (``refill_valid`` to ``refill_port/write_pointer``, -0.154 ns, 6 stages), and ``refill_ready`` kept +0.173 ns. Hold (+0.101 ns at ff) does not depend on the period.
+
+The revised revision's header take, read by ``make header-paths`` at 12.0 ns on spares-1 and metal-4 with the flow's SPEF (``PERIOD_NS=12.0``), keeps +0.512 ns at worst into ``row_ready`` (``row_ready[2]``, 29 cells, the same on both) and +1.337 ns into the activation SRAMs' ``csb0`` (``g_row[4]`` on metal-4; +1.979 ns on spares-1). These paths do not pass through the loop's crossing, and the restructuring leaves them as they are.
 
 The restructuring keeps every port and SRAM pin cycle-identical (commit 08e5400):
 
