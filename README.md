@@ -185,9 +185,9 @@ Open:
 - The grade's timing is tight before routing: at global route its worst paths (the refill inputs and the processing elements' multiply stage) are within 0.1 ns of the period, and detailed routing cost 0.9 ns on grade83-1, so the repair round must recover that on the routed database.
 - Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. The cause was the base flow's antenna rounds, which named the same 24 diodes in another order (runs/release.rst); both antenna rounds now sort by name. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
-- CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default, a clean-checkout run with an empty HOME took 38 minutes (2,271 s) beside the grade's detailed routing, 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
+- CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default and global placement without the routability loop, a clean-checkout run with an empty HOME at commit 21af4d3 passed in 28 minutes (1,699 s) beside the grade's own placement run; with the routability loop, one at 4b264bc took 38 minutes (2,271 s), 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
 
-Known weaknesses of the grade: `formal/restructure_miter.sv` and `formal/restructure.py` repeat much of the mutant proofs' miter and job writer with their own instance names and a stricter SRAM pin check, where one shared file could serve both; the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; global placement's timing-driven repair leaves buffers inside macro halos (4 on flow variant `spares`, 8 in the grade's trial), which its hook now moves to the nearest place outside before legalisation; with the routability loop, global placement took 27 minutes on the restructured RTL against 18 on release 1.1's (13 rounds instead of 8); without it, as the flow now runs, it took 16 minutes in the trial, and CI has not yet been timed with it.
+Known weaknesses of the grade: `formal/restructure_miter.sv` and `formal/restructure.py` repeat much of the mutant proofs' miter and job writer with their own instance names and a stricter SRAM pin check, where one shared file could serve both; the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; global placement's timing-driven repair leaves buffers inside macro halos (4 on flow variant `spares`, 8 in the grade's trial), which its hook now moves to the nearest place outside before legalisation; with the routability loop, global placement took 27 minutes on the restructured RTL against 18 on release 1.1's (13 rounds instead of 8); without it, as the flow now runs, it took 15 to 16 minutes.
 
 Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, and the two that the metal ECO joined are 82 and 98 um from their gates; the metal ECO's held routes leave router violations between held and free wires (27 on metal-3's layout step, three of them shorts at its sign-off), so the antenna step ends with a route with the router free, which moves the wires near them (266 nets have other wires than on spares-1 in metal-4, 257 in metal-3); the held route lets the router move 133 free nets beside the spares and costs about 30 minutes a route; the header take into the activation SRAMs' csb0 pins is up to 0.82 ns slower on the spares than in eco-5; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
@@ -200,7 +200,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels of the default build (`signoff run signoff/huningue_83.toml ... --only lock,design,bench,coverage,mutants` and the same for `huningue_83_eco`) and the flow through global placement (flow variant `grade83`, with its spare cells) with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 4b264bc (the grade the default; later commits changed a repair-round script and documents) passed in 38 minutes (2,271 s) beside the grade's detailed routing; global placement alone takes 27 minutes of it, against 18 on release 1.1's RTL, because the routability loop runs 13 rounds instead of 8. The same run with flow variant `spares` the default (commit b6972b1, 2,417 s) failed the floorplan check on its globally placed database, with 4 repair buffers of the array inside a macro halo, which global placement's hook now moves out (`flow/halo_clear.tcl`).
+It runs the model's self-tests (base and revised), the revised RTL's lint, the four-state reset check, and then side by side the function checks of both levels of the default build (`signoff run signoff/huningue_83.toml ... --only lock,design,bench,coverage,mutants` and the same for `huningue_83_eco`) and the flow through global placement (flow variant `grade83`, with its spare cells) with `signoff run --early`, the floorplan check and the scan shift simulation on the globally placed database. A clean-checkout run with an empty HOME at commit 21af4d3 (the grade the default, global placement without the routability loop; later commits change only documents) passed in 28 minutes (1,699 s) beside the grade's own placement run. At commit 4b264bc, with the routability loop, one passed in 38 minutes (2,271 s), 27 of them global placement. The same run with flow variant `spares` the default (commit b6972b1, 2,417 s) failed the floorplan check on its globally placed database, with 4 repair buffers of the array inside a macro halo, which global placement's hook now moves out (`flow/halo_clear.tcl`).
 
 `make signoff` builds the default, the 83.3 MHz grade (flow variant `grade83` and ECO variant `metal83`): the base revision's GDS, runs its full sign-off, builds the revised revision by the metal-only ECO on it (`make eco-layout`), runs that level's sign-off (both with `--record`), and then the project's own checks on both layouts: `make formal` (the mutant proofs), `make restructure-proof` (the restructured RTL against release 1.1's), `make xcheck` (four-state Icarus run, no unknown control output after reset), `make scan-sim` (a shift through all eight chains), `make clock-report` (insertion delay, skew and clock-path slew at every corner and mode, limit 3.0 ns), `make critical-paths` and `make check-floorplan` (outline, utilization, macros, pins, regions and chain balance). Run it as `make -k -j 2 signoff`, so that the ECO runs beside the base revision's sign-off. Each level's own checks follow that level's sign-off, and the revised RTL and bench are copied once, before the ECO's synthesis and the revised level's sign-off. On run grade83-1, at 8 threads, global placement took 27 minutes (15 without the routability loop, as the flow now runs), the clock tree 4, global routing 20 and detailed routing 84; the whole base flow of route-4, release 1.0's, took 2 hours 46 minutes. `make release` then runs both levels with `--release` against the recorded figures (the sign-off command refuses `--record` and `--release` in one run). `make handoff` writes the hand-off views of both revisions into build/handoff/base and build/handoff/eco (see the hand-off note and the integration note in doc/); `make header-paths` compares the header take's paths into the activation SRAMs' csb0 pins and the row-ready registers on both final databases.
 
