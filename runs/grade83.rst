@@ -162,7 +162,12 @@ A trial of flow variant ``grade83`` with ``GPL_ROUTABILITY_DRIVEN=0`` on the com
 
 The trial's globally placed database failed the floorplan check on 8 repair buffers inside macro halos, which global placement's hook now moves out (``flow/halo_clear.tcl``, commit 05ebe16; the check then passes 72 of 72 on the same database). Both changes are in the flow (``GPL_ROUTABILITY_DRIVEN = 0`` in ``flow/config.mk``), and run grade83-2 started from global placement with them. Its worst paths at global route remain the refill inputs and the multiply stage of the processing elements, both within 0.1 ns of the period, so the repair round on the routed database must again recover what detailed routing costs (0.9 ns on grade83-1, 0.7 ns on spares-1).
 
+Run grade83-2
+-------------
+
+Run grade83-2 is flow variant ``grade83`` with both changes, from global placement on (synthesis and floorplan are grade83-1's, whose inputs did not change). Its global placement took 15 minutes and its hook moved 165 cells out of the macro halos, most of them the SRAM pin buffers that its next step places anyway; the spare step placed 768 spares (15 sprinkle clusters, 1.15% of the placed cells; utilization with them 46.02% in the trial's floorplan check). The flow's detailed placement report reads -0.03 ns (grade83-1: -0.18), the tree's median register arrival is 2.405 ns (grade83-1: 2.585) and setup after the tree's repair +0.120 ns (grade83-1: +0.016, both at ``refill_port/write_pointer``). Global routing gave 4.48 m of wire with no overflow on any layer (at most 24.8% of met2; grade83-1: 5.61 m, 34.8% of met1), and +0.131 ns with 2 slew pins before the antenna repair (grade83-1: +0.012 ns, 9 slew and 9 capacitance pins). ``runs/3_place_grade83.png`` is its placed database: the array (blue) now lies east of the control region (red and orange) and below the weight band, with no part of it above the activation SRAMs.
+
 Not run yet
 -----------
 
-Run grade83-2 (commit 2d0f39a) was started from global placement at the end of the session and had not reached detailed routing. The rest of the flow (repair round, finish and GDS), the grade's sign-off of both levels, the metal-only ECO ``metal83`` and its repeat in a second folder, the own checks on the final layouts, the hand-off views and the release. See the README for what stays open.
+The rest of the flow (repair round, finish and GDS), the grade's sign-off of both levels, the metal-only ECO ``metal83`` and its repeat in a second folder, the own checks on the final layouts, the hand-off views and the release. See the README for what stays open.
