@@ -356,3 +356,23 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 0 router violations
      - not read
      - tree +0.016 ns after repair; global route +0.012 ns before and -0.121 ns after the antenna repair (9,009 diodes); the repair round stopped on a diode in a spare tie's padding (DPL-0033), then on long-net buffers moved off the SRAMs (-2.905 ns in its second pass); both fixed; record grade83.rst
+   * - trial (no routability loop)
+     - 87973f6 with ``GPL_ROUTABILITY_DRIVEN=0`` on the command line, own build folder
+     - global route
+     - +0.082 after the antenna repair
+     - 0
+     - +0.10 (flow estimate)
+     - 0 (4.50 m)
+     - not run
+     - 768 spare cells
+     - placed -0.03 ns; global placement 15.6 min; 7,125 diodes; 8 repair buffers left in halos on the globally placed database; record grade83.rst
+   * - grade83-2
+     - 2d0f39a (no routability loop, halos cleared)
+     - global route, antenna repair running at the end of the session
+     - +0.131 before the antenna repair
+     - 0
+     - +0.105 (flow estimate)
+     - 0 (4.48 m)
+     - not run
+     - 768 spare cells
+     - placed -0.03 ns; +0.120 ns after the tree; record grade83.rst
