@@ -165,7 +165,7 @@ The trial's globally placed database failed the floorplan check on 8 repair buff
 Run grade83-2
 -------------
 
-Run grade83-2 is flow variant ``grade83`` with both changes, from global placement on (synthesis and floorplan are grade83-1's, whose inputs did not change). Its global placement took 15 minutes and its hook moved 165 cells out of the macro halos, most of them the SRAM pin buffers that its next step places anyway; the spare step placed 768 spares (15 sprinkle clusters, 1.15% of the placed cells; utilization with them 46.02% in the trial's floorplan check). The flow's detailed placement report reads -0.03 ns (grade83-1: -0.18), the tree's median register arrival is 2.405 ns (grade83-1: 2.585) and setup after the tree's repair +0.120 ns (grade83-1: +0.016, both at ``refill_port/write_pointer``). Global routing gave 4.48 m of wire with no overflow on any layer (at most 24.8% of met2; grade83-1: 5.61 m, 34.8% of met1), and +0.131 ns with 2 slew pins before the antenna repair (grade83-1: +0.012 ns, 9 slew and 9 capacitance pins). ``runs/3_place_grade83.png`` is its placed database: the array (blue) now lies east of the control region (red and orange) and below the weight band, with no part of it above the activation SRAMs.
+Run grade83-2 is flow variant ``grade83`` with both changes, from global placement on (synthesis and floorplan are grade83-1's, whose inputs did not change). Its global placement took 15 minutes and its hook moved 165 cells out of the macro halos, most of them the SRAM pin buffers that its next step places anyway; the spare step placed 768 spares (15 sprinkle clusters, 1.15% of the placed cells; utilization with them 46.02% in the trial's floorplan check). The flow's detailed placement report reads -0.03 ns (grade83-1: -0.18), the tree's median register arrival is 2.405 ns (grade83-1: 2.585) and setup after the tree's repair +0.120 ns (grade83-1: +0.016, both at ``refill_port/write_pointer``). Global routing gave 4.48 m of wire with no overflow on any layer (at most 24.8% of met2; grade83-1: 5.61 m, 34.8% of met1), and +0.131 ns with 2 slew pins before the antenna repair (grade83-1: +0.012 ns, 9 slew and 9 capacitance pins). After the antenna rounds it reads +0.138 ns with 6,870 diodes and 65 slew pins (grade83-1: -0.121 ns, 9,182 diodes, 143 pins; spares-1: +1.139 ns, 6,152, 36). Its global-routed database is saved; detailed routing has not started. ``runs/3_place_grade83.png`` is its placed database: the array (blue) now lies east of the control region (red and orange) and below the weight band, with no part of it above the activation SRAMs.
 
 Not run yet
 -----------

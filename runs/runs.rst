@@ -368,11 +368,11 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - placed -0.03 ns; global placement 15.6 min; 7,125 diodes; 8 repair buffers left in halos on the globally placed database; record grade83.rst
    * - grade83-2
      - 2d0f39a (no routability loop, halos cleared)
-     - global route, antenna repair running at the end of the session
-     - +0.131 before the antenna repair
+     - global route
+     - +0.138 after the antenna repair (+0.131 before)
      - 0
      - +0.105 (flow estimate)
      - 0 (4.48 m)
      - not run
      - 768 spare cells
-     - placed -0.03 ns; +0.120 ns after the tree; record grade83.rst
+     - placed -0.03 ns; +0.120 ns after the tree; 6,870 diodes, 65 slew pins after the antenna rounds; record grade83.rst
