@@ -182,7 +182,7 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 Open:
 
 - Release 2.0 is not signed off. Run grade83-1 reached detailed routing (0 violations), but its repair round on the routed database could not recover the wires of a placement whose routability loop had spread the cells (76% inflation, 16% longer global route than release 1.1's, part of PE(0,0) across the activation SRAMs): after two faults of the round were fixed (a diode inside a spare tie cell's padding, long-net buffers placed on the SRAMs), its third pass still read -0.794 ns with 70 slew pins (runs/grade83.rst). A trial without the routability loop gave 4.50 m of global route against 5.61 m and +0.082 ns after the antenna repair against -0.121 ns, so global placement now runs without it: run grade83-2 gave 4.48 m of global route with no overflow and +0.131 ns before the antenna repair (grade83-1: +0.012 ns), and +0.138 ns with 6,870 diodes after the antenna repair (grade83-1: -0.121 ns, 9,182 diodes); its detailed routing has not started. Not yet run: its detailed routing, repair round, finish and GDS, the sign-off of both grade levels, the metal-only revised revision `metal83` with its repeat in a folder of another name, the own checks on the grade's layouts, its hand-off views, `make release` and a clean-checkout `make signoff` of the grade.
-- The grade's timing is tight before routing: at global route its worst paths (the refill inputs and the processing elements' multiply stage) are within 0.1 ns of the period, and detailed routing cost 0.9 ns on grade83-1, so the repair round must recover that on the routed database.
+- The grade's timing is tight before routing: at global route its worst paths (the refill inputs and the processing elements' multiply stage) keep at most +0.14 ns (grade83-2), and detailed routing cost 0.9 ns on grade83-1, so the repair round must recover that on the routed database.
 - Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. The cause was the base flow's antenna rounds, which named the same 24 diodes in another order (runs/release.rst); both antenna rounds now sort by name. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default and global placement without the routability loop, a clean-checkout run with an empty HOME at commit 21af4d3 passed in 28 minutes (1,699 s) beside the grade's own placement run; with the routability loop, one at 4b264bc took 38 minutes (2,271 s), 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
