@@ -1,9 +1,11 @@
   // ADVANCE COPIES
   // The mutant's copy 2 keeps its value into the first cycle of a reset, so column 2 of its array
   // takes one edge more than the design's. Every copy agrees again once the reset has held for
-  // a cycle, and within the design all copies carry the same value.
+  // a cycle, and within the design all copies carry the same value. advance_ctrl has COLS + 7 = 15
+  // copies since the credit check took one of its own; with 14 here the credit copy was left free
+  // and the induction failed on the ports for no fault of the mutant.
   always_comb begin
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 15; i++) begin
       assert (original.advance_ctrl.advance_q[i] == original.advance_ctrl.advance_q[0]);
       if (i != 2) begin
         assert (mutant.advance_ctrl.advance_q[i] == original.advance_ctrl.advance_q[i]);
