@@ -4,7 +4,7 @@
 # its number of cells. Run on both revisions' final databases, it shows what the revised
 # revision's bank compare adds to those paths. Inputs from the environment: PATH_DESIGN (.odb),
 # PATH_SDC, PATH_LIBERTY (cell and SRAM Liberty files), PATH_SPEF (optional; placement estimates
-# otherwise). Output lines: PATH target slack_ns cells startpoint, where cells counts the cell
+# otherwise, with the platform's layer RC from FLOW_HOME). Output lines: PATH target slack_ns cells startpoint, where cells counts the cell
 # outputs from the launch register's Q to the target, then END.
 foreach name {PATH_DESIGN PATH_SDC PATH_LIBERTY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -21,6 +21,14 @@ if {[info exists ::env(PATH_SPEF)] && $::env(PATH_SPEF) ne ""} {
   read_spef $::env(PATH_SPEF)
   set source spef
 } else {
+  # Placement estimates need the layers' resistance and capacitance, which only the platform's
+  # setRC.tcl sets; without it every wire reads as zero (EST-0018) and the slack as seconds too good.
+  set rc_script [file join $::env(FLOW_HOME) platforms sky130hd setRC.tcl]
+  if {![file exists $rc_script]} {
+    puts "FAIL no $rc_script for the placement estimates"
+    exit 1
+  }
+  source $rc_script
   estimate_parasitics -placement
   set source placement
 }
