@@ -216,7 +216,7 @@ The plan for the 83.3 MHz grade (release 2.0: both revisions at a 12.0 ns functi
    * - G3
      - Besides the activation ``csb1`` pins, four more groups of the advance loop miss or come near at 12.0 ns (weight ``csb1`` -0.51 ns, ``row_step`` -0.22, ``read_step`` +0.01, ``row_ready`` +0.20), and useful skew at the ``csb1`` pins is capped near 0.59 ns by the 3.0 ns insertion limit, so it can only trim the loop.
      - The loop is closed in the RTL: the credit counter and its ready check move beside ``advance_ctrl`` with copies of the drain's last valid flags, so that no path of the loop crosses to the result port, and ``advance_result`` no longer launches it.
-     - ``make critical-paths`` on release 1.1's databases at 12.0 ns (runs/critical_paths_83_spares.txt: all seven groups under +0.3 ns are launched by ``advance_result`` or the old credit counter); run grade83-1's placed timing in func at ss: the loop's groups at +1.1 to +2.9 ns, reached first from the credit register at the east edge (runs/grade83.rst); the grade's sign-off is not yet run
+     - ``make critical-paths`` on release 1.1's databases at 12.0 ns (runs/critical_paths_83_spares.txt: all seven groups under +0.3 ns are launched by ``advance_result`` or the old credit counter); run grade83-1's placed timing in func at ss: the loop's groups at +1.1 to +2.9 ns, reached first from the credit register at the east edge (runs/grade83.rst); ``scripts/loop_groups.tcl`` on grade83-2's final database with its sign-off's SPEF: the same groups at +2.919 to +4.203 ns, activation ``csb1`` +3.067 ns (runs/loop_groups_83.txt), and ``make critical-paths`` finds no register-to-register group under +0.3 ns (runs/critical_paths_83_grade83.txt)
    * - G4
      - A miter whose cut leaves the source of a copied drain flag outside turns the two copies into independent free inputs, and the proof fails for no fault. An assumption that ties them would be unsound.
      - The proof's cut lies at the top ports and SRAM pins, so both whole designs are inside it, and each copied or moved register is related to its source by a lemma that the induction checks.
@@ -224,4 +224,4 @@ The plan for the 83.3 MHz grade (release 2.0: both revisions at a 12.0 ns functi
    * - G5
      - Moving the refill capture flops west to gain the refill inputs' 0.15 ns costs the revised revision's header take into ``row_ready``, which has about +0.43 ns at 12.0 ns, since a millimetre more wire costs about 0.9 ns.
      - The refill inputs are closed by logic alone: the write pointer's step is computed ahead from flops, so ``refill_valid`` only selects it, and the capture flops stay in the control region.
-     - run grade83-1's placed timing: refill inputs +0.277 ns and ``refill_ready`` +0.654 ns (release 1.1 at 12.0 ns: -0.154 and +0.173); the grade's critical paths at sign-off and ``make header-paths`` on its revised revision are not yet run
+     - run grade83-1's placed timing: refill inputs +0.277 ns and ``refill_ready`` +0.654 ns (release 1.1 at 12.0 ns: -0.154 and +0.173); ``make critical-paths`` on grade83-2 with its sign-off's SPEF: refill inputs +0.257 ns, ``refill_ready`` +0.366 ns; ``scripts/header_path_report.tcl`` at 12.0 ns on the placed spares of metal83 (placement estimates): header take into ``row_ready`` at least +3.343 ns and into ``csb0`` at least +2.892 ns; ``make header-paths`` on the routed revised revision is not yet run

@@ -562,7 +562,38 @@ For the chip, the grade keeps the outline, the pins, their sides, places and ord
 SRAM read path
 ~~~~~~~~~~~~~~
 
-The read data of the SRAMs leaves the macros after the falling edge of ``clk`` and is captured by the array at the next rising edge, so the grade gives it 6.0 ns instead of 6.67. The only views of these macros are typical (``TT_1p8V_25C``), which the flow and the sign-off take at every corner with a 10% derate. On grade83-1's clock-tree database (placement parasitics, ss, func) the worst activation read path keeps +1.88 ns and the worst weight read path +2.59 ns. The read delay of that view is 0.42 ns from ``clk1`` to ``dout1`` with the derate. The kit's older 32x256 macro has a 100 C view whose read delay is about 5.9 to 7.8 ns after the falling edge. With that delay in place of 0.42 ns, the activation read path would miss by about 3.6 to 5.5 ns at this grade (by about 2.9 to 4.8 ns at 75 MHz). This is the grade's largest risk. Every figure that rests on the SRAM views is an estimate, and the read path is the first to recheck if slower views of these macros appear.
+The read data of the SRAMs leaves the macros after the falling edge of ``clk`` and is captured by the array at the next rising edge, so the grade gives it 6.0 ns instead of 6.67. The only views of these macros are typical (``TT_1p8V_25C``), which the flow and the sign-off take at every corner with a 10% derate. On the base revision's final database of run grade83-2 with the SPEF of its sign-off (``make critical-paths``, ss, func), the worst activation read path (``dout1`` into the array's ``act_east`` registers) keeps +1.908 ns, with 0.42 ns from ``clk1`` to ``dout1`` in the view with the derate, and the worst weight read path (``dout1`` into the weight skew registers) +2.251 ns, with 0.47 ns. The kit's older 32x256 macro has a 100 C view whose read delay is about 5.9 to 7.8 ns after the falling edge. With that delay in place of the view's, the activation read path would miss by about 3.6 to 5.5 ns at this grade and the weight read path by about 3.2 to 5.1 ns (the activation path by about 2.9 to 4.8 ns at 75 MHz). This is the grade's largest risk. Every figure that rests on the SRAM views is an estimate, and the read path is the first to recheck if slower views of these macros appear.
+
+Port timing at 12.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Slack of the port groups on grade83-2's final database at ss in func mode, with the budgets of the interface note against the mean clock arrival (``make critical-paths`` with the sign-off's SPEF, runs/critical_paths_83_grade83.txt); release 1.1's base revision timed at 12.0 ns for comparison (runs/critical_paths_83_spares.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget outside (ns)
+     - grade83-2 (ns)
+     - release 1.1 at 12.0 ns (ns)
+   * - refill inputs (``refill_valid`` into the write pointer)
+     - 8.7
+     - +0.257
+     - -0.154
+   * - ``refill_ready``
+     - 8.7
+     - +0.366
+     - +0.173
+   * - ``result_credit``
+     - 6.0
+     - +3.661
+     - +2.944
+   * - result outputs
+     - 6.0
+     - +4.000
+     - +4.209
+
+The refill port's own share of the period is what is left of 12.0 ns after the 8.7 ns outside, less the 0.4 ns uncertainty: its paths keep a quarter of a nanosecond, so a chip that needs more of the refill budget needs it from the neighbour, not from the block. The revised revision's figures follow its own sign-off, which has not run at the grade (README).
 
 Packet order for the revised revision
 -------------------------------------

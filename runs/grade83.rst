@@ -167,6 +167,193 @@ Run grade83-2
 
 Run grade83-2 is flow variant ``grade83`` with both changes, from global placement on (synthesis and floorplan are grade83-1's, whose inputs did not change). Its global placement took 15 minutes and its hook moved 165 cells out of the macro halos, most of them the SRAM pin buffers that its next step places anyway; the spare step placed 768 spares (15 sprinkle clusters, 1.15% of the placed cells; utilization with them 46.02% in the trial's floorplan check). The flow's detailed placement report reads -0.03 ns (grade83-1: -0.18), the tree's median register arrival is 2.405 ns (grade83-1: 2.585) and setup after the tree's repair +0.120 ns (grade83-1: +0.016, both at ``refill_port/write_pointer``). Global routing gave 4.48 m of wire with no overflow on any layer (at most 24.8% of met2; grade83-1: 5.61 m, 34.8% of met1), and +0.131 ns with 2 slew pins before the antenna repair (grade83-1: +0.012 ns, 9 slew and 9 capacitance pins). After the antenna rounds it reads +0.138 ns with 6,870 diodes and 65 slew pins (grade83-1: -0.121 ns, 9,182 diodes, 143 pins; spares-1: +1.139 ns, 6,152, 36). Its global-routed database is saved; detailed routing has not started. ``runs/3_place_grade83.png`` is its placed database: the array (blue) now lies east of the control region (red and orange) and below the weight band, with no part of it above the activation SRAMs.
 
+Run grade83-2: detailed route, repair round and final database
+--------------------------------------------------------------
+
+Detailed routing of grade83-2's global route (``make FLOW_VARIANT=grade83 gds`` from its kept ``5_1_grt.odb``, 8 threads, commit a84c696) reached 0 violations in 56 minutes (47,828 after the first pass, 28,294 after the third); with the flow's own antenna repair and its route the step took 91 minutes. It gave 3.53 m of wire and 509,564 vias.
+
+.. list-table:: Repair round on the routed database (``flow/eco.tcl``, flow's own figures, ss setup with 0.1 ns margin)
+   :header-rows: 1
+
+   * - step
+     - setup WNS at ss (ns)
+     - hold WNS ss / ff (ns)
+     - slew pins over
+     - what it did
+   * - pass 1, before repair
+     - +0.250
+     - +0.465 / +0.097
+     - 246
+     - 2 SRAM inputs with 8 diodes each buffered (16 diodes removed), 12 long-net buffers, 35 cells added, 242 nets routed again
+   * - pass 2, before repair (new extraction)
+     - +0.247
+     - +0.466 / +0.097
+     - 10
+     - 13 cells added, 31 nets routed again; its route needed 21 router iterations (66 minutes) for its last 5 violations
+   * - antenna rounds
+     - 
+     - 
+     - 
+     - 17, 5 and 3 nets over the rule, 25 diodes
+   * - pass 3 on the unfilled database (new extraction)
+     - +0.244
+     - +0.467 / +0.098
+     - 0
+     - 3 buffers for 24 nets that the timer read within the slew margin, 3 nets routed again
+   * - after the last antenna round and fill
+     - +0.244
+     - +0.467 / +0.098
+     - 0
+     - final database, GDS at 12:54
+
+Unlike grade83-1, whose third pass still read -0.794 ns, detailed routing cost nothing here: +0.138 ns at global route and +0.250 ns on the first extraction of the routed wires. The processing element of row 0, column 0 lies in the array, so its nets no longer run around the activation SRAMs.
+
+Repeatability: a clean checkout of commit a84c696 with an empty build folder of another name (``make -k -j 2 signoff``, started 08:43, on 7 other cores) wrote ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb`` and ``5_3_eco.odb`` byte for byte equal to grade83-2's (same SHA-1), so grade83-2's stages before it (synthesis and floorplan of grade83-1, global placement on) are what a clean build gives. That run was stopped at 13:14 in its second repair pass, because it could not reach both sign-offs before the session had to land, and the main build had the same databases two hours earlier.
+
+.. image:: 6_final_grade83.png
+
+Final database of grade83-2 (``scripts/layout_picture.py`` with ``^spare_`` marked): the 768 spare cells are the black squares, dense in the control region (red and orange) where the revised revision changes the logic, and in clusters over the array.
+
+Sign-off of the base level
+--------------------------
+
+``make FLOW_VARIANT=grade83 signoff-base SIGNOFF_JOBS=7`` (``signoff run signoff/huningue_83.toml -D variant=grade83 -j 7 --record``, commit a84c696, started 12:54): SIGNOFF PASS, 57 minutes on 7 jobs beside the metal ECO; 29 checks pass with the lock, and its 16 figures are recorded in runs/signoff.csv (level ``huningue_83``):
+
+.. code-block:: text
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        15 of 15 items passed, 31 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  coverage     3 of 3 items passed, 43 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 218 s
+    PASS  crossings    4 of 4 items passed, 241 s
+    PASS  grid         7 of 7 items passed, 415 s
+    PASS  placement    4 of 4 items passed, 418 s
+    PASS  antenna      1 of 1 items passed, 445 s
+    PASS  electrical   19 of 19 items passed, 460 s
+    PASS  parasitics   3 of 3 items passed, 462 s
+    PASS  slack        45 of 45 items passed, 465 s
+    PASS  corners      12 of 12 items passed, 465 s
+    PASS  rtl          6 of 6 items passed, 667 s
+    PASS  gatesim      24 of 24 items passed, 706 s
+    PASS  exceptions   3 of 3 items passed, 743 s
+    PASS  constrained  19 of 19 items passed, 744 s
+    PASS  clocks       10 of 10 items passed, 744 s
+    PASS  sdc          20 of 20 items passed, 745 s
+    PASS  macros       11 of 11 items passed, 785 s
+    PASS  power        3 of 3 items passed, 934 s
+    PASS  routing      6 of 6 items passed, 968 s
+    PASS  mutants      2 of 2 items passed, 1024 s
+    PASS  ir           2 of 2 items passed, 1206 s
+    PASS  lvs          11 of 11 items passed, 2047 s
+    PASS  drc          3 of 3 items passed, 3437 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS huningue_83: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of the record: 63,386 synthesized cells, 76,197 placed (768 spares), cell area 562,800 um2, 3,514,524 um of wire, 205.1 mW at tt (release 1.1 at 75 MHz: 191.4), IR drop 0.061%, setup slack +0.257 ns and hold slack +0.098 ns, 33,945 timed endpoints. The own checks on the same database (commit 9feb381 for the mutant proof's lemma, as mk/signoff.mk runs them after the sign-off): ``make formal`` (mutant proofs advance_q and row_ready PASS by k-induction, both negative runs FAIL; its first run failed the advance_q induction because its lemma covered 14 of the 15 advance copies, see the README), ``make restructure-proof`` (base PASS, revised PASS, negative FAIL), four-state reset XCHECK PASS, SCAN SHIFT PASS (8 chains of 859), CLOCK REPORT PASS with the sign-off's SPEF (insertion at most 2.849 / 1.612 / 1.093 ns at ss / tt / ff, mean 2.358 / 1.335 / 0.916, skew 0.672 ns at ss over 7,649 sinks, clock slew at most 0.228 ns), CRITICAL PATHS PASS, floorplan check 72 of 72 on the final database.
+
+Timing at sign-off (``signoff`` timing reports, minimum over each report's paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spares-1 (release 1.1, 13.333 ns)
+     - grade83-2 (12.0 ns)
+   * - setup WNS func ss / tt / ff (ns)
+     - +0.499 / +2.565 / +3.166
+     - +0.257 / +1.538 / +2.020
+   * - hold WNS func ss / tt / ff (ns)
+     - +0.506 / +0.218 / +0.101
+     - +0.455 / +0.206 / +0.098
+   * - shift setup ss / tt / ff (ns)
+     - +4.939 / +7.280 / +8.252
+     - +5.320 / +7.527 / +8.385
+   * - TNS, every mode and corner
+     - 0
+     - 0
+
+No setup or hold path fails at any corner in either mode. ``make critical-paths`` on grade83-2 with the sign-off's SPEF (runs/critical_paths_83_grade83.txt) finds no register-to-register group under +0.3 ns: the worst is an activation SRAM's read data into the array's ``act_east`` registers at +1.908 ns, then the multiply stage (+2.213). The worst path of the level is the refill input ``refill_valid`` into ``refill_port/write_pointer`` at +0.257 ns (release 1.1 at 12.0 ns: -0.154), and ``refill_ready`` has +0.366 ns (+0.173); the result port keeps +3.66 (credit input) and +4.00 ns (outputs).
+
+The groups that the restructuring fixed (``scripts/loop_groups.tcl`` at 12.0 ns on each final database with its own sign-off's ss SPEF, runs/loop_groups_83.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (spares-1) at 12.0 ns
+     - grade83-2
+   * - activation SRAMs' ``csb1``
+     - -0.834 (from ``advance_result``)
+     - +3.067 (from ``result_port/credit_q``)
+   * - weight SRAMs' ``csb1``
+     - -0.507
+     - +4.203
+   * - ``act_store/row_step``
+     - -0.218
+     - +3.120
+   * - ``act_store/read_step``
+     - +0.013
+     - +3.842
+   * - ``act_store/row_ready``
+     - +0.204
+     - +2.919
+   * - weight ``read_pointer``
+     - +0.245
+     - +3.950
+   * - credit counter
+     - +5.701 (in ``result_port``)
+     - +6.621 (in ``advance_ctrl``)
+   * - result registers' enable
+     - +5.576
+     - +6.121
+   * - activation SRAMs' ``csb0`` (header take)
+     - +1.604
+     - +2.964
+
+Each of these groups now starts at the ``result_credit`` input register or at ``advance_ctrl`` and crosses the die once, where in release 1.1 it crossed it to the result port and back.
+
+Hand-off views of the base revision
+-----------------------------------
+
+``make -k -j 3 handoff HANDOFF_REVISION=base FLOW_VARIANT=grade83 HANDOFF=build/handoff-2.0`` on grade83-2's final database wrote every view (GDS, LEF, netlists, SPEF and a timing model per corner, the SDC of each mode, the pin order). Against release 1.1's base hand-off views (spares-1, ``build/handoff-1.1``): the LEF is the same but for its antenna lines (81 ``ANTENNAGATEAREA`` and 88 ``ANTENNADIFFAREA`` figures, against 81 and 114), and the pin order is the same but for its comment line, so the chip takes the grade's outline, pins and pin order unchanged. The func SDC reads ``create_clock -name clk -period 12.0000`` and the shift SDC 40.0000; each timing model's session read the constraints in func mode with ``FUNC_PERIOD_NS`` = 12.0, one corner per session, and reports 1,018 unannotated drivers (spares-1: 1,062, every one of them a pin without a net or an open spare output; the grade's list was not read). The revised revision's views wait for its layout and sign-off.
+
+Metal-only ECO at the grade
+---------------------------
+
+``make FLOW_VARIANT=grade83 eco-layout ECO_THREADS=4`` (ECO variant ``metal83``, commit a84c696, started 12:54 on grade83-2's final database) patched the revised revision into the spares: 130 spares take the patch's cells and registers, 17 pins are rewired and 60 cells that the revised revision no longer uses stay in place, as on release 1.1's metal-4. 255 nets are routed again; global routing removed the wires of 209 nets that the patch does not change, and their wires were put back. The held route (238 nets without a wire, in a session of their own) copied 473 nets back, 235 of them free beside the routed cells, and left 22 router violations for the antenna step's free route.
+
+Header take on the placed spares, before the ECO's route: ``scripts/header_path_report.tcl`` at 12.0 ns (``FUNC_PERIOD_NS=12.0``, ss, placement estimates with the platform's layer RC) on grade83-2's final database and on metal83's patched, unrouted database (``5_3_eco_patched.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - grade83-2 (ns)
+     - metal83 patched (ns)
+   * - activation SRAMs' ``csb0``, worst of six (row 4)
+     - +3.484
+     - +2.892
+   * - ``row_ready``, worst of five (row 3)
+     - +3.343
+     - +3.343
+   * - ``row_ready`` rows 4 and 5, through the bank compare
+     - +4.268, +4.001
+     - +3.676, +3.559
+
+The patch costs up to 0.59 ns on the header take into ``csb0`` and leaves ``row_ready``'s worst path (from the credit register) as it was; every target keeps more than +2.8 ns, so the spares near the change needed no other place. The first run of this report gave every slack about 2 ns too good: without a SPEF it estimated the wires with no layer resistance or capacitance (``EST-0018``), because it did not read the platform's RC settings. It now reads them and fails if they are missing; its earlier figures all came with a SPEF and are not affected.
+
+The timing step read +0.245 ns at ss and +2.004 ns at fast for setup, hold +0.467 / +0.099 ns, and 9 slew and 1 capacitance pins over their limits: ``weight_store/patch_70_net`` missed its limit, so its patch gate moved from ``spare_nor2_1_153`` to ``spare_nor2_8_267`` (25.1 um away), whose route left 16 violations. The antenna step found 8 nets over the rule after the layout step, routed them again, and in its second round joined ``spare_diode_2_230`` to ``weight_store/net9705`` (18.1 um from the gate).
+
+The second run (``metal83`` from copies of grade83-2's ``6_final.odb``, ``6_final.sdc`` and chain list and of metal83's netlist, in a build folder of another name, 4 threads, started a minute later) gave the same figures in every step so far. Both runs were in the antenna step when this record was written; their wire digests (``scripts/wire_digest.tcl``) have not been compared, and the ECO's finish, GDS, sign-off and own checks have not run.
+
 Not run yet
 -----------
 

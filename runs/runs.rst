@@ -367,12 +367,12 @@ Every run below is ORFS with the project's hooks, 8 threads, OR_SEED 7, at the c
      - 768 spare cells
      - placed -0.03 ns; global placement 15.6 min; 7,125 diodes; 8 repair buffers left in halos on the globally placed database; record grade83.rst
    * - grade83-2
-     - 2d0f39a (no routability loop, halos cleared)
-     - global route
-     - +0.138 after the antenna repair (+0.131 before)
+     - 2d0f39a (no routability loop, halos cleared) to global route, a84c696 from detailed routing on
+     - sign-off ``huningue_83``
+     - +0.257 (sign-off); +0.138 at global route, +0.250 on the first extraction of the detailed route
      - 0
-     - +0.105 (flow estimate)
-     - 0 (4.48 m)
-     - not run
-     - 768 spare cells
-     - placed -0.03 ns; +0.120 ns after the tree; 6,870 diodes, 65 slew pins after the antenna rounds; record grade83.rst
+     - +0.098
+     - 0 router violations, 3.51 m
+     - DRC, LVS clean; SIGNOFF PASS, 29 checks
+     - 76,197 placed, 768 spare cells
+     - placed -0.03 ns; +0.120 ns after the tree; repair round +0.244 ns with 0 slew pins (51 cells added over three passes, 25 diodes); record grade83.rst

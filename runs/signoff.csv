@@ -15,6 +15,22 @@ huningue,setup_slack_ns,0.498928
 huningue,synth_cells,63380
 huningue,timed_endpoints,33608
 huningue,wire_length_um,3.79397e+06
+huningue_83,bench_cycles,1369
+huningue_83,bench_layer_switch_cycles,341
+huningue_83,bench_macs_per_cycle,48
+huningue_83,cell_area_um2,562805
+huningue_83,core_area_um2,5.47344e+06
+huningue_83,die_area_um2,5.57142e+06
+huningue_83,excepted_endpoints,1356
+huningue_83,exceptions,4
+huningue_83,hold_slack_ns,0.098099
+huningue_83,max_delays_ns,10
+huningue_83,period_ns,12
+huningue_83,power_mw,205.105
+huningue_83,setup_slack_ns,0.257326
+huningue_83,synth_cells,63386
+huningue_83,timed_endpoints,33945
+huningue_83,wire_length_um,3.51452e+06
 huningue_eco,bench_cycles,1369
 huningue_eco,bench_layer_switch_cycles,84
 huningue_eco,bench_macs_per_cycle,48

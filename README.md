@@ -16,13 +16,13 @@ Releases
 |---|---|---|---|---|---|
 | 1.0 | 75 MHz | route-4 | eco-5 (placed ECO) | signed off and released | 34718d4 |
 | 1.1 | 75 MHz | spares-1 (spare cells) | metal-4 (metal-only ECO) | signed off and released; **the released design** | b432407 |
-| 2.0 | 83.3 MHz | grade83-2 (at global route) | metal83 (not run yet) | not signed off | main |
+| 2.0 | 83.3 MHz | grade83-2 (spare cells) | metal83 (metal-only ECO; layout made, not signed off) | base level SIGNOFF PASS; revised level not signed off; not released | main |
 
 Release 1.1 is the released design: `signoff run --release` on both of its levels gives SIGNOFF PASS at commit b432407 (runs/release.rst), and the hand-off views of both revisions are written. Its base revision has spare cells (run spares-1), and its revised revision is a metal-only ECO on them (run metal-4). Release 1.0 is released at commit 34718d4; its revised revision is a placed ECO that adds and removes cells.
 
-Release 2.0 is the 83.3 MHz grade, and it is **not signed off**. Its RTL restructuring is done and proved, its levels, limits and flow variants are in place, and its CI checks pass, but its base revision's layout has not yet reached the GDS (run grade83-1 was stopped in its repair round at -0.794 ns, and run grade83-2 started from a new global placement), so neither of its levels has been signed off, and its metal-only revised revision has not been made. Release 1.1 stays the released design until both levels of release 2.0 pass. The section below gives what has been measured so far.
+Release 2.0 is the 83.3 MHz grade, and it is **not signed off**. Its RTL restructuring is done and proved, and its base revision (run grade83-2, with spare cells) is laid out to the GDS and signed off: `signoff run signoff/huningue_83.toml -D variant=grade83 -j 7 --record` gives SIGNOFF PASS (29 checks pass with the lock) at commit a84c696, and the project's own checks pass on it. Its revised revision, the metal-only ECO `metal83` on grade83-2's final database, has been laid out but not yet signed off, so release 2.0 is not released, and release 1.1 stays the released design until both levels of release 2.0 pass. The section below gives what has been measured so far.
 
-Main's `make signoff` builds the 83.3 MHz grade: flow variant `grade83` and ECO variant `metal83`, signed off as levels `huningue_83` and `huningue_83_eco` (`signoff/huningue_83.toml`, `signoff/huningue_83_eco.toml`). Its RTL is release 1.1's with the advance loop restructured, which `make restructure-proof` proves cycle-identical to release 1.1's at every port and SRAM pin. `FLOW_VARIANT=spares` builds the same RTL at 75 MHz with release 1.1's flow (levels `huningue` and `huningue_eco`); that build is no release and has no recorded figures. runs/signoff.csv holds release 1.1's recorded figures (levels `huningue` and `huningue_eco`), where `make signoff` will add the grade's (levels `huningue_83` and `huningue_83_eco`), and runs/signoff_1.0.csv holds release 1.0's.
+Main's `make signoff` builds the 83.3 MHz grade: flow variant `grade83` and ECO variant `metal83`, signed off as levels `huningue_83` and `huningue_83_eco` (`signoff/huningue_83.toml`, `signoff/huningue_83_eco.toml`). Its RTL is release 1.1's with the advance loop restructured, which `make restructure-proof` proves cycle-identical to release 1.1's at every port and SRAM pin. `FLOW_VARIANT=spares` builds the same RTL at 75 MHz with release 1.1's flow (levels `huningue` and `huningue_eco`); that build is no release and has no recorded figures. runs/signoff.csv holds release 1.1's recorded figures (levels `huningue` and `huningue_eco`) and the grade's base level `huningue_83` (run grade83-2, recorded at commit a84c696), where the revised level `huningue_83_eco` will join them, and runs/signoff_1.0.csv holds release 1.0's.
 
 An older release is rebuilt from a checkout of its own commit (b432407 for release 1.1, 34718d4 for release 1.0), with `make signoff` and then `make release` as its own README says. The lock now holds the grade's limits files, which those commits lack, so the sign-off's lock check fails on both levels of such a checkout until the lock's files are copied into it before the build. In a checkout of b432407, `signoff run signoff/huningue.toml --only lock` and the same for `signoff/huningue_eco.toml` failed on the two missing grade limits files (2 of 122 locked files) and passed once the lock's files were copied in (runs/grade83.rst).
 
@@ -46,21 +46,28 @@ Final database of run spares-1, release 1.1's base revision: the 812 spare cells
 Release 2.0: the 83.3 MHz grade
 -------------------------------
 
-Release 1.1's signed-off databases, timed at 12.0 ns with the SPEF of their sign-offs, miss by -0.834 ns, and every failing group is launched by `advance_ctrl/advance_result`, whose loop crossed the die to the result port and back (runs/critical_paths_83_spares.txt, runs/critical_paths_83_metal.txt). The RTL was restructured for it without a cycle of difference at any port or SRAM pin: the credit counter and its ready check moved beside `advance_ctrl` with copies of the drain's last valid flags, and the refill port's write pointer and ready register were restructured (specification, section "Enables"). Figures come from run grade83-1 (runs/grade83.rst; its stages' inputs are those of commit 87973f6) unless the last column names another run.
+Release 1.1's signed-off databases, timed at 12.0 ns with the SPEF of their sign-offs, miss by -0.834 ns, and every failing group is launched by `advance_ctrl/advance_result`, whose loop crossed the die to the result port and back (runs/critical_paths_83_spares.txt, runs/critical_paths_83_metal.txt). The RTL was restructured for it without a cycle of difference at any port or SRAM pin: the credit counter and its ready check moved beside `advance_ctrl` with copies of the drain's last valid flags, and the refill port's write pointer and ready register were restructured (specification, section "Enables"). Figures come from the base level's sign-off of run grade83-2 (`make FLOW_VARIANT=grade83 signoff-base SIGNOFF_JOBS=7`, that is `signoff run signoff/huningue_83.toml -D variant=grade83 -j 7 --record`, commit a84c696, 57 minutes, SIGNOFF PASS; recorded in runs/signoff.csv; record in runs/grade83.rst) unless the last column names another run.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
 | cycle-identical to release 1.1 at every port and SRAM pin | proved, both revisions | base and revised pass by k-induction (smtbmc, z3), a run on a wrong copy fails | met | `make restructure-proof` |
-| bench, coverage, mutants at 12.0 ns | as release 1.1 | 15 of 15 on RTL; 100% lines, 98.9% branches; 96.7% and 95% (the same at 13.333 ns) | met on RTL; gatesim not run | `signoff run ... --only lock,design,bench,coverage,mutants` on both grade levels (CI) |
-| the advance loop at 12.0 ns | no negative slack | placed, ideal clock: activation `csb1` +1.792 ns, weight `csb1` +1.125, `row_step` +2.490, `read_step` +2.143, `row_ready` +2.566 (release 1.1 at 12.0 ns: -0.834, -0.507, -0.218, +0.013, +0.204) | open until sign-off | grade83-1 placement |
-| refill inputs, `refill_ready` at 12.0 ns | no negative slack | placed, ideal clock: +0.277 and +0.654 ns (release 1.1 at 12.0 ns: -0.154 and +0.173) | open until sign-off | grade83-1 placement |
-| setup, hold, slew, every mode and corner | no negative slack, no pin over | grade83-1: +0.012 ns at global route, -0.873 ns after detailed routing, -0.794 ns and 70 slew pins in the third pass of the repair round, where it was stopped; trial without the routability loop: +0.082 ns after the antenna repair | open | grade83-1, trial (runs/grade83.rst) |
-| clock insertion | at most 3.0 ns at every corner | 2.767 / 1.613 / 1.138 ns at ss / tt / ff with placement parasitics, skew 0.329 ns at ss | met at the tree, open until sign-off | grade83-1, `make clock-report` on the tree's database |
-| utilization at floorplan with spares, floorplan | about 46%; 72 checks | 46.03% with 854 spare cells (45.92% without); 72 of 72 on the placed database | met | grade83-1, floorplan check |
-| scan | 8 chains within one register | 8 chains of 859 | met | grade83-1 placement |
-| period in every reader | 12.0 ns in func, 40 ns in shift | the floorplan, placed, tree and global-route SDCs read `create_clock -name clk -period 12.0000`; the bench ran at 12.0 ns | met | grade83-1, grade bench |
-| DRC, LVS, IR drop, power, antennas, hand-off views, revised revision | as release 1.1 | not run yet | open | |
+| bench, coverage, mutants, gate simulation at 12.0 ns | as release 1.1 | 15 of 15 on RTL, 24 of 24 gate-level items; coverage 3 of 3; mutants 2 of 2 (survivors proved equivalent by `make formal`) | met, base level | sign-off grade83-2 |
+| the advance loop at 12.0 ns | no negative slack | activation `csb1` +3.067 ns, weight `csb1` +4.203, `row_step` +3.120, `read_step` +3.842, `row_ready` +2.919 (release 1.1 at 12.0 ns: -0.834, -0.507, -0.218, +0.013, +0.204); no register-to-register group under +0.3 ns | met | `scripts/loop_groups.tcl` and `make critical-paths` with the sign-off's SPEF (runs/loop_groups_83.txt, runs/critical_paths_83_grade83.txt) |
+| refill inputs, `refill_ready` at 12.0 ns | no negative slack | +0.257 and +0.366 ns (release 1.1 at 12.0 ns: -0.154 and +0.173); result credit +3.661, result outputs +4.000 | met | `make critical-paths` with the sign-off's SPEF |
+| setup, hold every mode and corner | no negative slack | func setup +0.257 / +1.538 / +2.020 ns at ss / tt / ff, hold +0.455 / +0.206 / +0.098; shift setup +5.320 / +7.527 / +8.385, hold as func; TNS 0 everywhere | met | sign-off grade83-2 |
+| slew, capacitance, fanout, antennas | no pin over, no net over the rule | electrical 19 of 19, antenna 1 of 1 | met | sign-off grade83-2 |
+| clock insertion, skew | at most 3.0 ns at every corner | 2.849 / 1.612 / 1.093 ns at ss / tt / ff (mean 2.358 / 1.335 / 0.916), skew 0.672 ns at ss; clocks 10 of 10 | met | `make clock-report` with the sign-off's SPEF; sign-off |
+| utilization at floorplan with spares, floorplan | about 46%; 72 checks | 768 spares (1.15% of placed cells), 46.02% with them; 72 of 72 on the final database | met | grade83-2, floorplan check |
+| scan | 8 chains within one register | 8 chains of 859, SCAN SHIFT PASS | met | `make scan-sim` on the final database |
+| period in every reader | 12.0 ns in func, 40 ns in shift | the flow's SDCs read `create_clock -name clk -period 12.0000`; the sign-off's bench, power and timing ran at 12.0 ns (`period_ns` 12 in the record) | met | grade83-1, sign-off grade83-2 |
+| power, IR drop | IR drop at most 3% | 205.1 mW at tt (release 1.1 at 75 MHz: 191.4), 0.061% | met | sign-off grade83-2 |
+| DRC, LVS | clean | drc 3 of 3, lvs 11 of 11 (SRAMs as black boxes) | met | sign-off grade83-2 |
+| revised revision `huningue_83_eco` | SIGNOFF PASS, metal only | laid out (metal83), not signed off | open | runs/grade83.rst |
+| hand-off views at the grade, release | as release 1.1 | not written; `make release` not run | open | |
 
+![release 2.0 base revision](runs/6_final_grade83.png)
+
+Final database of run grade83-2, release 2.0's base revision: the 768 spare cells are the black squares, dense in the control region where the revised revision changes the logic, and in clusters over the array.
 
 Release 1.0: targets and results, base revision
 -----------------------------------------------
@@ -177,17 +184,16 @@ The plan estimated 37,000 cells. The first synthesis gives 63,400 cells (0.42 mm
 
 The block is flat, so there is no hierarchy to time flat.
 
-Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass, its hand-off views written), and release 1.1's revised revision is a metal-only ECO that routes with every other wire held and ends with a route with the router free, signed off on run metal-4 (SIGNOFF PASS, 30 checks: 0 cells added, moved, removed or resized, no net over the antenna rule, routing, DRC and LVS clean; its own checks pass); release 1.1 is the default build and is released (`--release` on both levels at commit b432407, runs/release.rst), with the hand-off views of both its revisions. RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test. Since release 1.1: the 83.3 MHz grade's levels `huningue_83` and `huningue_83_eco` with their locked limits, their own design JSONs at 12.0 ns and the period in every reader of the flow (flow variants `grade83` and `metal83`); the report that gave the reason for the RTL change (release 1.1's databases at 12.0 ns, with every setup group under +0.3 ns listed); the restructured advance loop and refill port, proved cycle-identical to release 1.1's RTL for both revisions (`make restructure-proof`), with the revised patch made again on it; the grade as the default of `make signoff` and CI; the cause of release 1.1's unrepeated metal ECO (the base flow's antenna rounds named their diodes in an order that changed from session to session), fixed in both antenna rounds, with the metal ECO shown to repeat to the wire in two new folders on spares-1's database; the lock check on a checkout of release 1.1's commit, which passes once the lock's files are copied in.
+Closed: the specification, model, RTL and bench of both revisions; coverage and mutants, with the surviving mutants killed by a case or proved equivalent; the base revision from a clean checkout to SIGNOFF PASS, with its violations removed at their causes (a buffer or tie cell beside every SRAM pin at placement, scan chains stitched from a port buffer, a slew repair after the antenna diodes at global routing, and a repair round on the routed database whose new nets get estimates and whose router retries a pin without an access point); the revised revision by a scripted ECO on that database to SIGNOFF PASS (eco-5), its last slew pin removed at its cause (a net that the patch reads, whose driver has no larger size, now carries the patch's loads behind a buffer beside the driver); the project's own checks on both layouts; both revisions' hand-off views (`make handoff`, 7 minutes each, see runs/route4.rst and runs/revision.rst); release 1.0, `--release` on both levels at commit 34718d4 (runs/release.rst). Since release 1.0: `make -j 2 signoff` no longer races (each level's own checks follow its sign-off and copy nothing the sign-off reads), its clock report and critical-path report read the SPEF that each level's sign-off extracted, the hand-off LEF gives every signal pin its antenna figures (with a check that fails on a missing one), the worst paths of each level are on record (runs/critical_paths_spares.txt for release 1.1's base revision), release 1.1's base revision with its 812 spare cells is signed off (spares-1, SIGNOFF PASS, its own checks pass, its hand-off views written), and release 1.1's revised revision is a metal-only ECO that routes with every other wire held and ends with a route with the router free, signed off on run metal-4 (SIGNOFF PASS, 30 checks: 0 cells added, moved, removed or resized, no net over the antenna rule, routing, DRC and LVS clean; its own checks pass); release 1.1 is the default build and is released (`--release` on both levels at commit b432407, runs/release.rst), with the hand-off views of both its revisions. RTL freeze is declared at commit 157d222: from here an RTL change needs a reason from a report, a review or a failing test. Since release 1.1: the 83.3 MHz grade's levels `huningue_83` and `huningue_83_eco` with their locked limits, their own design JSONs at 12.0 ns and the period in every reader of the flow (flow variants `grade83` and `metal83`); the report that gave the reason for the RTL change (release 1.1's databases at 12.0 ns, with every setup group under +0.3 ns listed); the restructured advance loop and refill port, proved cycle-identical to release 1.1's RTL for both revisions (`make restructure-proof`), with the revised patch made again on it; the grade as the default of `make signoff` and CI; the cause of release 1.1's unrepeated metal ECO (the base flow's antenna rounds named their diodes in an order that changed from session to session), fixed in both antenna rounds, with the metal ECO shown to repeat to the wire in two new folders on spares-1's database; the lock check on a checkout of release 1.1's commit, which passes once the lock's files are copied in. Since then: the grade's base revision (run grade83-2, global placement without the routability loop, halos cleared by a hook) routed with no loss (+0.138 ns at global route, +0.250 ns on the first extraction of the detailed route) and signed off at 12.0 ns (SIGNOFF PASS on `huningue_83`, 29 checks, recorded), with every group of the old advance loop at +2.9 ns or more and the refill inputs at +0.257 ns; its own checks pass, and its hand-off views keep release 1.1's LEF pins and pin order.
 
 Open:
 
-- Release 2.0 is not signed off. Run grade83-1 reached detailed routing (0 violations), but its repair round on the routed database could not recover the wires of a placement whose routability loop had spread the cells (76% inflation, 16% longer global route than release 1.1's, part of PE(0,0) across the activation SRAMs): after two faults of the round were fixed (a diode inside a spare tie cell's padding, long-net buffers placed on the SRAMs), its third pass still read -0.794 ns with 70 slew pins (runs/grade83.rst). A trial without the routability loop gave 4.50 m of global route against 5.61 m and +0.082 ns after the antenna repair against -0.121 ns, so global placement now runs without it: run grade83-2 gave 4.48 m of global route with no overflow and +0.131 ns before the antenna repair (grade83-1: +0.012 ns), and +0.138 ns with 6,870 diodes after the antenna repair (grade83-1: -0.121 ns, 9,182 diodes); its detailed routing has not started. Not yet run: its detailed routing, repair round, finish and GDS, the sign-off of both grade levels, the metal-only revised revision `metal83` with its repeat in a folder of another name, the own checks on the grade's layouts, its hand-off views, `make release` and a clean-checkout `make signoff` of the grade.
-- The grade's timing is tight before routing: at global route its worst paths (the refill inputs and the processing elements' multiply stage) keep at most +0.14 ns (grade83-2), and detailed routing cost 0.9 ns on grade83-1, so the repair round must recover that on the routed database.
+- Release 2.0 is not signed off: its revised level `huningue_83_eco` has not run. The metal-only ECO `metal83` on grade83-2's final database was started at commit a84c696 (130 spares take the patch, 255 nets routed again, setup +0.245 ns at ss after its held route) together with a second run of it from the same database in a build folder of another name, to show that it repeats to the wire; at commit time both runs were in the ECO's antenna step, with the same figures in every step so far (the held route left 22 router violations in each, the timing step handed one patch net to a stronger spare, the antenna step's first rounds routed 8, then joined one spare diode), and their wires have not yet been compared. Not yet run: the revised level's sign-off, its own checks and `make header-paths` on its routed layout, its hand-off views, `make release`, and a clean-checkout `make signoff` of the grade. A clean-checkout `make -k -j 2 signoff` of commit a84c696 was started beside the main build and reproduced grade83-2's databases byte for byte up to the first pass of the repair round; it was stopped there (13:14), since it could not reach both sign-offs before the session had to end, and the base level was signed off on the main build's grade83-2 (runs/grade83.rst). A full clean-checkout `make signoff` of the grade takes about 7 hours on 8 threads, more than a working session allows before it must land: on grade83-2 about 5 hours to the base revision's GDS (55 minutes to global route, 91 for detailed routing with the flow's antenna route, 2.5 hours for the repair round, whose second route needed 66 minutes for its last five violations), then the base sign-off (57 minutes) beside the metal ECO (about 80 minutes), then the revised sign-off (about an hour).
 - Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. The cause was the base flow's antenna rounds, which named the same 24 diodes in another order (runs/release.rst); both antenna rounds now sort by name. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default and global placement without the routability loop, a clean-checkout run with an empty HOME at commit 21af4d3 passed in 28 minutes (1,699 s) beside the grade's own placement run; with the routability loop, one at 4b264bc took 38 minutes (2,271 s), 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
 
-Known weaknesses of the grade: `formal/restructure_miter.sv` and `formal/restructure.py` repeat much of the mutant proofs' miter and job writer with their own instance names and a stricter SRAM pin check, where one shared file could serve both; the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; global placement's timing-driven repair leaves buffers inside macro halos (4 on flow variant `spares`, 8 in the grade's trial), which its hook now moves to the nearest place outside before legalisation; with the routability loop, global placement took 27 minutes on the restructured RTL against 18 on release 1.1's (13 rounds instead of 8); without it, as the flow now runs, it took 15 to 16 minutes.
+Known weaknesses of the grade: the mutant proof advance_q (`make formal`) failed its induction on the restructured RTL until its lemma covered the credit check's own advance copy (15 copies, not 14), and it had not been run since the restructuring, so the own checks of a design change can lag behind it; `scripts/header_path_report.tcl` without a SPEF estimated every wire with no resistance or capacitance until it read the platform's RC script (its figures with a SPEF, used for release 1.1, are not affected); `formal/restructure_miter.sv` and `formal/restructure.py` repeat much of the mutant proofs' miter and job writer with their own instance names and a stricter SRAM pin check, where one shared file could serve both; the restructure proof's failing run changes the refill port's ready register, not the credit copies (a copy loaded from the wrong lane failed the induction in a run that is not a make target); the proof, as the mutant proofs, lets registers of the same name in both designs start from the same unknown state; global placement's timing-driven repair leaves buffers inside macro halos (4 on flow variant `spares`, 8 in the grade's trial), which its hook now moves to the nearest place outside before legalisation; with the routability loop, global placement took 27 minutes on the restructured RTL against 18 on release 1.1's (13 rounds instead of 8); without it, as the flow now runs, it took 15 to 16 minutes.
 
 Known weaknesses: the detailed placer crashes in its padding check when it places new cells beside the tie cells' padding, so flow/spares.tcl places the spares with its own row search and fixes them; `check_placement` in a session of its own reports every cell off its site, so that step leaves the check to the flow's detailed placement; the spare diodes stand near the change and in 19 clusters, and the two that the metal ECO joined are 82 and 98 um from their gates; the metal ECO's held routes leave router violations between held and free wires (27 on metal-3's layout step, three of them shorts at its sign-off), so the antenna step ends with a route with the router free, which moves the wires near them (266 nets have other wires than on spares-1 in metal-4, 257 in metal-3); the held route lets the router move 133 free nets beside the spares and costs about 30 minutes a route; the header take into the activation SRAMs' csb0 pins is up to 0.82 ns slower on the spares than in eco-5; cells that the revised revision no longer uses stay on their nets in the metal ECO, so their inputs still load those nets; no metal density fill is added, and the density rules are not judged; repair_antennas crashed on the repaired database of route-2 (a segmentation fault in the tool), so the repair round places its own diodes; the slew repair after the diodes at global routing works on placement parasitics (on the global routes' estimate it stops with EST-0104), so 77 slew pins are left to the repair round; the repair round's router retry removes the wires of a net whose pin has no access point, without a cause found for the missing access point (one register's RESET_B on route-3's database); the bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs; the mutant proofs rest on the abstractions listed in the test plan; CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database; the ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins); the ECO moves a read net's patch loads behind a buffer only where the driver cannot be sized up, and no other net needed it on eco-5; the port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
