@@ -352,7 +352,7 @@ The patch costs up to 0.59 ns on the header take into ``csb0`` and leaves ``row_
 
 The timing step read +0.245 ns at ss and +2.004 ns at fast for setup, hold +0.467 / +0.099 ns, and 9 slew and 1 capacitance pins over their limits: ``weight_store/patch_70_net`` missed its limit, so its patch gate moved from ``spare_nor2_1_153`` to ``spare_nor2_8_267`` (25.1 um away), whose route left 16 violations. The antenna step found 8 nets over the rule after the layout step, routed them again, and in its second round joined ``spare_diode_2_230`` to ``weight_store/net9705`` (18.1 um from the gate).
 
-The second run (``metal83`` from copies of grade83-2's ``6_final.odb``, ``6_final.sdc`` and chain list and of metal83's netlist, in a build folder of another name, 4 threads, started a minute later) gave the same figures in every step so far. Both runs were in the antenna step when this record was written; their wire digests (``scripts/wire_digest.tcl``) have not been compared, and the ECO's finish, GDS, sign-off and own checks have not run.
+The second run (``metal83`` from copies of grade83-2's ``6_final.odb``, ``6_final.sdc`` and chain list and of metal83's netlist, in a build folder of another name, 4 threads, started a minute later) gave the same figures in every step so far, down to the antenna step's third round (22 nets copied back, 7 router violations) and the first pass of its final route with the router free (14 violations in both). Both runs were in that route when this record was written, and were stopped with the session; their wire digests (``scripts/wire_digest.tcl``) have not been compared, and the ECO's finish, GDS, sign-off and own checks have not run.
 
 Not run yet
 -----------

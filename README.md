@@ -188,7 +188,7 @@ Closed: the specification, model, RTL and bench of both revisions; coverage and 
 
 Open:
 
-- Release 2.0 is not signed off: its revised level `huningue_83_eco` has not run. The metal-only ECO `metal83` on grade83-2's final database was started at commit a84c696 (130 spares take the patch, 255 nets routed again, setup +0.245 ns at ss after its held route) together with a second run of it from the same database in a build folder of another name, to show that it repeats to the wire; at commit time both runs were in the ECO's antenna step, with the same figures in every step so far (the held route left 22 router violations in each, the timing step handed one patch net to a stronger spare, the antenna step's first rounds routed 8, then joined one spare diode), and their wires have not yet been compared. Not yet run: the revised level's sign-off, its own checks and `make header-paths` on its routed layout, its hand-off views, `make release`, and a clean-checkout `make signoff` of the grade. A clean-checkout `make -k -j 2 signoff` of commit a84c696 was started beside the main build and reproduced grade83-2's databases byte for byte up to the first pass of the repair round; it was stopped there (13:14), since it could not reach both sign-offs before the session had to end, and the base level was signed off on the main build's grade83-2 (runs/grade83.rst). A full clean-checkout `make signoff` of the grade takes about 7 hours on 8 threads, more than a working session allows before it must land: on grade83-2 about 5 hours to the base revision's GDS (55 minutes to global route, 91 for detailed routing with the flow's antenna route, 2.5 hours for the repair round, whose second route needed 66 minutes for its last five violations), then the base sign-off (57 minutes) beside the metal ECO (about 80 minutes), then the revised sign-off (about an hour).
+- Release 2.0 is not signed off: its revised level `huningue_83_eco` has not run. The metal-only ECO `metal83` on grade83-2's final database was started at commit a84c696 (130 spares take the patch, 255 nets routed again, setup +0.245 ns at ss after its held route) together with a second run of it from the same database in a build folder of another name, to show that it repeats to the wire; at commit time both runs were in the ECO's antenna step, with the same figures in every step so far (the held route left 22 router violations in each, the timing step handed one patch net to a stronger spare, the antenna step's first rounds routed 8, then joined one spare diode, and the first pass of its final free route left 14 violations in each); they were stopped in that route with the session, so their wires have not been compared and metal83 has no final database yet. Not yet run: the revised level's sign-off, its own checks and `make header-paths` on its routed layout, its hand-off views, `make release`, and a clean-checkout `make signoff` of the grade. A clean-checkout `make -k -j 2 signoff` of commit a84c696 was started beside the main build and reproduced grade83-2's databases byte for byte up to the first pass of the repair round; it was stopped there (13:14), since it could not reach both sign-offs before the session had to end, and the base level was signed off on the main build's grade83-2 (runs/grade83.rst). A full clean-checkout `make signoff` of the grade takes about 7 hours on 8 threads, more than a working session allows before it must land: on grade83-2 about 5 hours to the base revision's GDS (55 minutes to global route, 91 for detailed routing with the flow's antenna route, 2.5 hours for the repair round, whose second route needed 66 minutes for its last five violations), then the base sign-off (57 minutes) beside the metal ECO (about 80 minutes), then the revised sign-off (about an hour).
 - Release 1.1's recorded and released figures come from runs made step by step (spares-1 started from route-4's global placement; metal-4 reused metal-3's layout and timing steps). A clean-checkout `make -k -j 2 signoff FLOW_VARIANT=spares ECO_VARIANT=metal` of commit d6ce4e9 (the same design as b432407) then ran without a restart in 4 hours 48 minutes and gave SIGNOFF PASS on both levels with the lock, its own checks passing, and the committed figures but the revised level's wire length (3.80094e+06 against 3.80096e+06 um) (runs/release.rst). Its metal ECO is not metal-4 to the wire: the held route left 26 violations instead of 27, and the antenna step joined a third spare diode; the release and its hand-off views are metal-4's. The cause was the base flow's antenna rounds, which named the same 24 diodes in another order (runs/release.rst); both antenna rounds now sort by name. `--release` on both levels of that checkout's layouts, brought to commit 35c8a31, gives SIGNOFF PASS too (30 and 31 checks); no hand-off views were written there.
 - Release 1.0's own figures were made as recorded before: both levels from one clean checkout, but not from one uninterrupted `make signoff` (runs/route4.rst, runs/revision.rst, runs/release.rst).
 - CI takes 21 to 40 minutes, not the 20 that were aimed at: global placement alone takes most of it. With the grade the default and global placement without the routability loop, a clean-checkout run with an empty HOME at commit 21af4d3 passed in 28 minutes (1,699 s) beside the grade's own placement run; with the routability loop, one at 4b264bc took 38 minutes (2,271 s), 27 of them global placement; with release 1.1 the default, one at b432407 took 40 minutes beside both release runs, and with release 1.0 the default, one at 37a5f40 took 21 minutes alone.
