@@ -919,7 +919,7 @@ The revised revision loads the next layer's weights into the idle bank while the
 3. Give each packet its start step, and end every packet inside its bank (start step plus steps at most 256).
 4. Never put a packet inside a tile.
 5. Between the first weight packet for an idle bank and the configuration of the layer that reads it, send no weight packet of any other layer.
-6. For a layer of more than 256 steps, set the both-banks bit in its configuration and in every one of its weight headers. Its weights wait until the running layer has drained, as in the base revision, and the weights of the layer after it load the same way, since no bank is idle while it runs.
+6. For a layer of more than 256 steps, set the both-banks bit in its configuration and in every one of its weight headers. Its weights wait until the running layer has drained, as in the base revision, and the weights of the layer after it load the same way, in one packet, since no bank is idle while it runs and its header is written from step 0.
 7. Send this order to the revised revision only. The base revision takes a weight header only once the running layer has drained and writes it from step 0, so a packet between the running layer's tiles would overwrite that layer's weights before its remaining tiles run.
 
 The block checks neither rule 3 nor rule 5 and flags no error when either is broken. The base revision's order (configuration, weights, tiles) still runs correctly on the revised revision, with the weights loaded after the running layer has drained, provided that the both-banks bits of rule 6 are set.

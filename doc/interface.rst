@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      - S
-     - core clock, 75 MHz (13.333 ns) in ``func``, 25 MHz in ``shift``
+     - core clock, 75 MHz (13.333 ns), or 83.3 MHz (12.0 ns) in the faster grade, in ``func``, and 25 MHz in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -238,7 +238,7 @@ Where requests meet
    * - a tile arrives while both tile slots hold tiles
      - its first beat waits at the head of the buffer until the older slot is freed (row 5 reads its last word)
    * - reset asserted in the middle of a packet
-     - the packet is lost; every stored tile, every result in flight and the buffer are cleared. The sender starts again with a configuration packet.
+     - the packet is lost; every stored tile, every result in flight and the buffer are cleared. The sender starts again with a configuration packet. The weight store is not cleared, so the steps of every weight packet completed before the reset can be read by a layer configured after it.
    * - reset asserted while the receiver still holds beats
      - the receiver must return its outstanding credits before ``rst_n`` is released; credits during reset are ignored and the counter restarts at 8
    * - a beat offered in the first cycle after reset is released

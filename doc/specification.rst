@@ -201,7 +201,7 @@ Reset
 
 ``rst_n`` is asynchronous. ``reset_sync`` asserts the internal reset at once and releases it at the second rising edge of ``clk`` after ``rst_n`` rises. Control registers (buffer, counters, descriptors, markers, flags, credits, result register) are reset asynchronously by it; data registers have no reset and are only used under a valid marker.
 
-The minimum length of ``rst_n`` low is 32 cycles with the clock running. It covers the synchronizer (2 cycles) and the 21 enabled edges from a store read to the result register, rounded up, so that a 4-state simulation from reset has every pipeline stage either reset or overwritten before its data is used. ``rst_n`` must also stay low until the result receiver has freed every entry and returned its last credit, because the credit counter restarts at 8 and ignores credits during reset.
+The minimum length of ``rst_n`` low is 32 cycles with the clock running. It covers the two-stage synchronizer with margin. No enabled edge occurs in reset, and none is needed, because every valid marker is reset and a data register is read only under one. ``rst_n`` must also stay low until the result receiver has freed every entry and returned its last credit, because the credit counter restarts at 8 and ignores credits during reset.
 
 Revised revision
 ~~~~~~~~~~~~~~~~
@@ -253,7 +253,7 @@ We do not protect a loaded bank with a flop. It could not tell B's later packets
 Splitting a weight set
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Packets do not interleave with tiles, so a weight packet sent after the running layer's last tile overlaps only the two stored tiles. For A at K = 6 and P = 4 from bank 0 and B's 128 steps in one packet (257 beats), the array goes 234 cycles without a row 0 read between A's last read and B's first, against 279 in the base revision.
+Packets do not interleave with tiles, so a weight packet sent after the running layer's last tile overlaps only the two stored tiles. For A at K = 6 and P = 4 from bank 0 with at least three tiles, B's 128 steps in one packet (257 beats), the refill stream never idle and prompt credits (each returned at most 5 cycles after the cycle in which its beat is valid), the array goes 234 cycles without a row 0 read between A's last read and B's first, against 279 in the base revision.
 
 The sender therefore splits a weight set into short packets between the running layer's tiles, each with its own start step. A tile takes 3K beats and keeps the array busy for P x K cycles, which leaves a refill slack of (P - 3) x K beats per tile, and a packet of n steps takes 2n + 1 beats. While the packets between two tiles fit the slack and the refill stream is never idle, the running layer keeps one block every K cycles and the next layer's weights cost no array cycle. Packets above the slack stall the array by the excess once the lead of the two stored tiles is used up, and at P = 3 there is no slack at all. At K = 6 and P = 4 the slack is 6 beats, or one packet of 2 steps per tile, so B's 128 steps need 64 of A's tiles. With all of them sent between A's tiles, the 234 cycles drop to the 22 of the layer switch.
 
