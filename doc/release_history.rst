@@ -3,6 +3,8 @@ Huningue-SSA release history
 
 Releases 1.0 and 1.1 close the block at 75 MHz (13.333 ns) at ss_100C_1v60 with 5% OCV, as the levels ``huningue`` and ``huningue_eco``. Release 2.0 closes the same function at 83.3 MHz (12.0 ns) as the levels ``huningue_83`` and ``huningue_83_eco``, and it replaced release 1.1 as the released design. The figures of release 2.0 are kept in the README.
 
+The kit has a typical view only of both SRAM macros, which every release's flow and sign-off read at ss, tt and ff with a 10% derate. In every release below, the figures of paths that start or end at an SRAM pin are therefore estimates at ss and ff, and so is the SRAM share of the power.
+
 Release 1.0's recorded figures are in ``runs/signoff_1.0.csv``. Until release 1.1 they were kept in ``runs/signoff.csv``. Release 1.1's recorded figures are in ``runs/signoff.csv`` beside release 2.0's.
 
 Rebuilding an older release

@@ -1,7 +1,7 @@
 Huningue-SSA
 ============
 
-Huningue-SSA is the sparse INT8 systolic array of the camera inference chip. It is one flat sky130hd block with a 6 by 8 output-stationary array of 4:1 sparse multiply-accumulate cells, six 256x32 activation SRAMs and three 512x32 weight SRAMs. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge and sends requantized, reordered INT8 results out of its east edge under credit flow control, at 48 MACs per cycle. The block is closed at ss_100C_1v60 with 5% OCV in two speed grades, 75 MHz for releases 1.0 and 1.1 and 83.3 MHz for release 2.0, the chip's next grade, with every other target unchanged. Release 2.0 is the released design.
+Huningue-SSA is the sparse INT8 systolic array of the camera inference chip. It is one flat sky130hd block with a 6 by 8 output-stationary array of 4:1 sparse multiply-accumulate cells, six 256x32 activation SRAMs and three 512x32 weight SRAMs. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge and sends requantized, reordered INT8 results out of its east edge under credit flow control, at 48 MACs per cycle. The block is closed at ss_100C_1v60 with 5% OCV in two speed grades, 75 MHz for releases 1.0 and 1.1 and 83.3 MHz for release 2.0, the chip's next grade, with every other target unchanged. The SRAM macros have a typical view only, so every path that starts or ends at an SRAM pin is timed at ss and ff on that view, and those figures are estimates (see below). Release 2.0 is the released design.
 
 ![routed layout of release 2.0, base revision](runs/6_final_grade83.png)
 
@@ -29,6 +29,8 @@ Release 1.1's signed-off databases, timed at 12.0 ns with the SPEF of their sign
 
 Both levels give SIGNOFF PASS with the lock, the base revision (run grade83-2) on `huningue_83` and the revised revision (run metal83, the metal-only ECO on grade83-2's final database) on `huningue_83_eco`. `signoff run --release` passes on both (runs/release.rst), and the project's own checks pass on both layouts.
 
+The kit has one view of each SRAM macro, `TT_1p8V_25C`. The flow loads it at both of its corners (flow/config.mk, section CORNERS), the constraints give its delays a 10% derate (constraints/huningue.sdc, section DERATES), and the sign-off reads the same view at ss, tt and ff. Every figure of a path that starts or ends at an SRAM pin is therefore an estimate at ss and ff. These are the read data from the falling edge into the array and the weight skew registers, the setup of `csb1`, `csb0`, the addresses and the write data at the end of the advance loop and the header take, and hold at ff on the same pins. The SRAM share of the power (105.3 of 205.1 mW) rests on the same view and on the sign-off's fixed 8.0 mW per macro, so it is an estimate too. The tables mark these figures, and the read path's risk is under Open.
+
 ### Targets and results
 
 Figures come from the base level's sign-off of run grade83-2 unless the last column names another run. That sign-off is `make FLOW_VARIANT=grade83 signoff-base SIGNOFF_JOBS=7`, which runs `signoff run signoff/huningue_83.toml -D variant=grade83 -j 7 --record`, at commit a84c696 (57 minutes, SIGNOFF PASS, recorded in runs/signoff.csv, record in runs/grade83.rst).
@@ -37,23 +39,23 @@ Figures come from the base level's sign-off of run grade83-2 unless the last col
 |---|---|---|---|---|
 | cycle-identical to release 1.1 at every port and SRAM pin | proved, both revisions | base and revised pass by k-induction (smtbmc, z3), a run on a wrong copy fails | met | `make restructure-proof` |
 | bench, coverage, mutants, gate simulation at 12.0 ns | as release 1.1 | 15 of 15 on RTL, 24 of 24 gate-level items; coverage 3 of 3; mutants 2 of 2 (survivors proved equivalent by `make formal`) | met, base level | sign-off grade83-2 |
-| the advance loop at 12.0 ns | no negative slack | activation `csb1` +3.067 ns, weight `csb1` +4.203, `row_step` +3.120, `read_step` +3.842, `row_ready` +2.919 (release 1.1 at 12.0 ns: -0.834, -0.507, -0.218, +0.013, +0.204); no register-to-register group under +0.3 ns | met | `scripts/loop_groups.tcl` and `make critical-paths` with the sign-off's SPEF (runs/loop_groups_83.txt, runs/critical_paths_83_grade83.txt) |
+| the advance loop at 12.0 ns | no negative slack | activation `csb1` +3.067 ns and weight `csb1` +4.203 (both estimates, SRAM view), `row_step` +3.120, `read_step` +3.842, `row_ready` +2.919 (release 1.1 at 12.0 ns: -0.834, -0.507, -0.218, +0.013, +0.204); no register-to-register group under +0.3 ns | met; the `csb1` figures are estimates | `scripts/loop_groups.tcl` and `make critical-paths` with the sign-off's SPEF (runs/loop_groups_83.txt, runs/critical_paths_83_grade83.txt) |
 | refill inputs, `refill_ready` at 12.0 ns | no negative slack | +0.257 and +0.366 ns (release 1.1 at 12.0 ns: -0.154 and +0.173); result credit +3.661, result outputs +4.000 | met | `make critical-paths` with the sign-off's SPEF |
-| setup, hold every mode and corner | no negative slack | func setup +0.257 / +1.538 / +2.020 ns at ss / tt / ff, hold +0.455 / +0.206 / +0.098; shift setup +5.320 / +7.527 / +8.385, hold as func; TNS 0 everywhere | met | sign-off grade83-2 |
+| setup, hold every mode and corner | no negative slack | func setup +0.257 / +1.538 / +2.020 ns at ss / tt / ff, hold +0.455 / +0.206 / +0.098; shift setup +5.320 / +7.527 / +8.385, hold as func; TNS 0 everywhere. These worst paths are port and register paths. The SRAM paths within the check are estimates at ss and ff: activation read data +1.908 ns and weight read data +2.251 at ss, write data into `din0` +2.247 at ss, and hold at the SRAM input pins at ff, whose figure the records do not hold | met; SRAM paths estimates at ss and ff | sign-off grade83-2 |
 | slew, capacitance, fanout, antennas | no pin over, no net over the rule | electrical 19 of 19, antenna 1 of 1 | met | sign-off grade83-2 |
-| clock insertion, skew | at most 3.0 ns at every corner | 2.849 / 1.612 / 1.093 ns at ss / tt / ff (mean 2.358 / 1.335 / 0.916), skew 0.672 ns at ss; clocks 10 of 10 | met | `make clock-report` with the sign-off's SPEF; sign-off |
+| clock insertion, skew | at most 3.0 ns at every corner | 2.849 / 1.612 / 1.093 ns at ss / tt / ff (mean 2.358 / 1.335 / 0.916), skew 0.672 ns at ss; clocks 10 of 10; the SRAM clock pins load their branches with the typical view's capacitance | met | `make clock-report` with the sign-off's SPEF; sign-off |
 | utilization at floorplan with spares, floorplan | about 46%; 72 checks | 768 spares (1.15% of placed cells), 46.02% with them; 72 of 72 on the final database | met | grade83-2, floorplan check |
 | scan | 8 chains within one register | 8 chains of 859, SCAN SHIFT PASS | met | `make scan-sim` on the final database |
 | period in every reader | 12.0 ns in func, 40 ns in shift | the flow's SDCs read `create_clock -name clk -period 12.0000`; the sign-off's bench, power and timing ran at 12.0 ns (`period_ns` 12 in the record) | met | grade83-1, sign-off grade83-2 |
-| power, IR drop | IR drop at most 3% | 205.1 mW at tt (release 1.1 at 75 MHz: 191.4), 0.061% | met | sign-off grade83-2 |
+| power, IR drop | IR drop at most 3% | 205.1 mW at tt (release 1.1 at 75 MHz: 191.4), of which the SRAMs' 105.3 mW (72.0 fixed, 33.0 on the clock pins, 0.36 read data and leakage, runs/power.rst) are an estimate; 0.061% | met; SRAM share an estimate | sign-off grade83-2 |
 | DRC, LVS | clean | drc 3 of 3, lvs 11 of 11 (SRAMs as black boxes) | met | sign-off grade83-2 |
 | revised revision `huningue_83_eco` | SIGNOFF PASS, metal only | SIGNOFF PASS, 30 checks; 0 cells added, moved, removed or resized (frozen 6 of 6), 130 spares and one spare diode used, no net over the antenna rule | met | sign-off metal83 (`signoff run signoff/huningue_83_eco.toml -D variant=metal83 -D base=grade83 -j 10 --record`, commit ddd59b1, recorded at 163ab16) |
 | hand-off views at the grade | as release 1.1 | both revisions written; LEFs equal to each other and to release 1.1's but for the base revision's antenna lines, pin order release 1.1's; one corner per timing-model session | met | `make handoff FLOW_VARIANT=grade83` (runs/grade83.rst) |
-| release | `--release` on both levels | SIGNOFF PASS on both levels (`huningue_83` at 02777f0, `huningue_83_eco` at 163ab16) | met | runs/release.rst |
+| release | `--release` on both levels | SIGNOFF PASS on both levels (`huningue_83` at 02777f0, `huningue_83_eco` at 163ab16), with the SRAM paths on the typical view as above | met | runs/release.rst |
 
 ### Base and revised revisions
 
-Each column comes from that level's sign-off, and the revised revision's record is in runs/grade83.rst. Timing is taken from the sign-off timing reports, as the minimum over each report's paths.
+Each column comes from that level's sign-off, and the revised revision's record is in runs/grade83.rst. Timing is taken from the sign-off timing reports, as the minimum over each report's paths. The worst setup and hold paths are port and register paths, and the SRAM paths within those rows are estimates at ss and ff, as above.
 
 | | base (grade83-2) | revised (metal83) |
 |---|---|---|
@@ -64,11 +66,11 @@ Each column comes from that level's sign-off, and the revised revision's record 
 | shift setup ss / tt / ff (ns) | +5.320 / +7.527 / +8.385 | +5.326 / +7.526 / +8.385 |
 | TNS | 0 | 0 |
 | refill inputs, `refill_ready`, result credit, result outputs (ns, ss func) | +0.257, +0.366, +3.661, +4.000 | +0.258, +0.317, +3.661, +4.000 |
-| header take at 12.0 ns, csb0 / `row_ready` worst (ns, flow SPEF) | +3.286 / +3.089 | +2.607 / +3.091 |
+| header take at 12.0 ns, csb0 (estimate, SRAM view) / `row_ready` worst (ns, flow SPEF) | +3.286 / +3.089 | +2.607 / +3.091 |
 | clock insertion max ss / tt / ff, skew ss (ns) | 2.849 / 1.612 / 1.093, 0.672 | 2.850 / 1.613 / 1.093, 0.672 |
 | cells placed, spares | 76,197, 768 spares | 0 added, moved, removed or resized |
 | ECO | | 130 spares and 1 spare diode used; 349 nets with other wires, 127 new |
-| power at tt, IR drop | 205.1 mW, 0.061% | 205.1 mW, 0.061% |
+| power at tt (SRAM share an estimate), IR drop | 205.1 mW, 0.061% | 205.1 mW, 0.061% |
 | DRC, LVS | clean | clean |
 | recorded, released | a84c696, 02777f0 (`--release`) | 163ab16, 163ab16 (`--release`) |
 
@@ -146,15 +148,15 @@ Main's `make signoff` now builds release 2.1's design: the 83.3 MHz grade with e
 
 | item | state | figure | run or check |
 |---|---|---|---|
-| power by group of release 2.0 | measured | SRAM clock pins 33.0 of 205.1 mW, selected 9 to 18% (write) and 73% (read) of the workload | runs/power.rst |
-| SRAM clock gates (18 `sdlclkp_4`, test enable `scan_en`) | in the RTL | about 18.9 mW expected on the workload | runs/power21.rst |
+| power by group of release 2.0 | measured | SRAM clock pins 33.0 of 205.1 mW (estimate, SRAM view), selected 9 to 18% (write) and 73% (read) of the workload | runs/power.rst |
+| SRAM clock gates (18 `sdlclkp_4`, test enable `scan_en`) | in the RTL | about 18.9 mW expected on the workload (estimate, SRAM view) | runs/power21.rst |
 | RTL against release 2.0's, base and revised | proved | every port and SRAM pin equal in every cycle, each gate open whenever its port is selected; 6 negative runs fail | `make power-proof` |
 | bench, coverage, mutants on the new RTL | pass | both levels | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | gates beside their SRAM pins, out of the control region and channels | met on trial power-3 | floorplan check 72 of 72 on its placed and clock-tree databases | runs/power21.rst |
 | advance loop with the read gates | met on trial power-3 | at least +2.37 ns at the clock tree (grade83-2: +3.18 with the same estimates) | runs/power21.rst |
 | wire estimate with the kit's resistance per corner | in the flow | routed repair round read 90 slew pins (grade83-2: 246) | runs/power21.rst, runs/build_time.rst |
 | build within a session | open | power-3's base flow took about 3 h 10 min of stage time from synthesis to GDS on a loaded machine (grade83-2: 5 h 02), its sign-off 50 min; the clean build is not run | runs/build_time.rst |
-| `power_mw` at most 192 mW, both levels | open | 183.0 mW on trial power-3's base sign-off (every other check passes but the record, which holds release 2.0's figures); the revised level is not yet signed off | runs/power21.rst |
+| `power_mw` at most 192 mW, both levels | open | 183.0 mW on trial power-3's base sign-off, its SRAM share an estimate (every other check passes but the record, which holds release 2.0's figures); the revised level is not yet signed off | runs/power21.rst |
 | revised revision as a metal-only ECO on the new base | open | power-3's metal ECO ends with 14 slew pins on patch nets driven by small spares and 1 net over the antenna rule; the spare plan needs larger spares near the patch | runs/power21.rst |
 | antenna diodes by cause | measured | 6,843 diodes on grade83-2, 4,027 from the 30% margin rounds; a 5% margin gives 3,231 at global route (not yet in the flow) | runs/antenna_diodes.rst |
 
@@ -163,6 +165,7 @@ Open
 
 - Release 2.1 (above): the clean-checkout `make signoff` at one commit with `--record` and `make release`, the revised level's metal ECO and sign-off, the antenna step's margin and the metal ECO's whole-design routes as runtime levers, two builds of one commit compared, the growth of the sign-off's excepted endpoints (1,472 against 1,356) on power-3, and the hand-off views.
 
+- The SRAM paths at ss and ff. The kit has no view of either SRAM macro at the sign-off's slow or fast corner, so the SRAM paths are timed on the typical view with a 10% derate and their figures are estimates (above). The read path is the largest risk. The kit's older 32x256 macro has a 100 C view whose read delay is about 5.9 to 7.8 ns after the falling edge, against 0.42 ns (activation) and 0.47 ns (weight) in the typical view with the derate. With that delay, the activation read path would miss by about 3.6 to 5.5 ns at 83.3 MHz and by about 2.9 to 4.8 ns at 75 MHz, and the weight read path by about 3.2 to 5.1 ns at 83.3 MHz (integration note, section "SRAM read path", from run grade83-2's sign-off SPEF). The check stays open until views of these macros at the sign-off corners exist.
 - A clean-checkout `make signoff` of the grade has not run. It takes about 7 hours on 8 threads, more than a working session allows before it must land. The estimate comes from grade83-2, with about 5 hours to the base revision's GDS (55 minutes to global route, 91 for detailed routing with the flow's antenna route, and 2.5 hours for the repair round, whose second route needed 66 minutes for its last five violations). The base sign-off (57 minutes) then runs beside the metal ECO (about 2 hours with its antenna step as it now runs), followed by the revised sign-off (51 minutes). Instead, a clean-checkout `make -k -j 2 signoff` of commit a84c696 reproduced grade83-2's databases byte for byte up to the first pass of the repair round and was stopped there. The metal ECO ran twice from copies of the same base files in two build folders, and the two runs' wires are equal. Both release 2.0 sign-offs ran in the main build folder, whose stages the Makefile ran at the commits named in runs/grade83.rst.
 - The two levels of release 2.0 ran `--release` at different commits. The base level ran at 02777f0, before the antenna step's last fix, which touches only the revised revision's ECO scripts, and the revised level at 163ab16, the commit that records it.
 - CI takes 21 to 40 minutes, not the 20 that were aimed at, because global placement alone takes most of it.
