@@ -1,7 +1,7 @@
 Huningue-SSA
 ============
 
-Huningue-SSA is the sparse INT8 systolic array of the camera inference chip. It is one flat sky130hd block with a 6 by 8 output-stationary array of 4:1 sparse multiply-accumulate cells, six 256x32 activation SRAMs and three 512x32 weight SRAMs. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge and sends requantized, reordered INT8 results out of its east edge under credit flow control, at 48 MACs per cycle. The block is closed at ss_100C_1v60 with 5% OCV in two speed grades, 75 MHz for releases 1.0 and 1.1 and 83.3 MHz for release 2.0, the chip's next grade, with every other target unchanged. The SRAM macros have a typical view only, so every path that starts or ends at an SRAM pin is timed at ss and ff on that view, and those figures are estimates (see below). Release 2.0 is the released design.
+Huningue-SSA is the sparse INT8 systolic array of the camera inference chip. It is one flat sky130hd block with a 6 by 8 output-stationary array of 4:1 sparse multiply-accumulate cells, six 256x32 activation SRAMs and three 512x32 weight SRAMs. It takes a 64-bit refill stream of configuration, weight and activation packets on its west edge and sends requantized, reordered INT8 results out of its east edge under credit flow control, at 48 MACs per cycle. The block is closed at ss_100C_1v60 with 5% OCV in two speed grades, 75 MHz for releases 1.0 and 1.1 and 83.3 MHz for release 2.0, the chip's next grade, with every other target unchanged. The SRAM macros have a typical view only, so the figures of paths through them are estimates at ss and ff. Release 2.0 is the released design.
 
 ![routed layout of release 2.0, base revision](runs/6_final_grade83.png)
 
@@ -165,7 +165,7 @@ Open
 
 - Release 2.1 (above): the clean-checkout `make signoff` at one commit with `--record` and `make release`, the revised level's metal ECO and sign-off, the antenna step's margin and the metal ECO's whole-design routes as runtime levers, two builds of one commit compared, the growth of the sign-off's excepted endpoints (1,472 against 1,356) on power-3, and the hand-off views.
 
-- The SRAM paths at ss and ff. The kit has no view of either SRAM macro at the sign-off's slow or fast corner, so the SRAM paths are timed on the typical view with a 10% derate and their figures are estimates (above). The read path is the largest risk. The kit's older 32x256 macro has a 100 C view whose read delay is about 5.9 to 7.8 ns after the falling edge, against 0.42 ns (activation) and 0.47 ns (weight) in the typical view with the derate. With that delay, the activation read path would miss by about 3.6 to 5.5 ns at 83.3 MHz and by about 2.9 to 4.8 ns at 75 MHz, and the weight read path by about 3.2 to 5.1 ns at 83.3 MHz (integration note, section "SRAM read path", from run grade83-2's sign-off SPEF). The check stays open until views of these macros at the sign-off corners exist.
+- The SRAM paths at ss and ff stay estimates until views of these macros at the sign-off corners exist, and the read path is their largest risk. The kit's older 32x256 macro has a 100 C view whose read delay is about 5.9 to 7.8 ns after the falling edge, against 0.42 ns (activation) and 0.47 ns (weight) in the typical view with the derate. With that delay, the activation read path would miss by about 3.6 to 5.5 ns at 83.3 MHz and by about 2.9 to 4.8 ns at 75 MHz, and the weight read path by about 3.2 to 5.1 ns at 83.3 MHz (integration note, section "SRAM read path", from run grade83-2's sign-off SPEF).
 - A clean-checkout `make signoff` of the grade has not run. It takes about 7 hours on 8 threads, more than a working session allows before it must land. The estimate comes from grade83-2, with about 5 hours to the base revision's GDS (55 minutes to global route, 91 for detailed routing with the flow's antenna route, and 2.5 hours for the repair round, whose second route needed 66 minutes for its last five violations). The base sign-off (57 minutes) then runs beside the metal ECO (about 2 hours with its antenna step as it now runs), followed by the revised sign-off (51 minutes). Instead, a clean-checkout `make -k -j 2 signoff` of commit a84c696 reproduced grade83-2's databases byte for byte up to the first pass of the repair round and was stopped there. The metal ECO ran twice from copies of the same base files in two build folders, and the two runs' wires are equal. Both release 2.0 sign-offs ran in the main build folder, whose stages the Makefile ran at the commits named in runs/grade83.rst.
 - The two levels of release 2.0 ran `--release` at different commits. The base level ran at 02777f0, before the antenna step's last fix, which touches only the revised revision's ECO scripts, and the revised level at 163ab16, the commit that records it.
 - CI takes 21 to 40 minutes, not the 20 that were aimed at, because global placement alone takes most of it.
