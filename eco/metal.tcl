@@ -140,7 +140,7 @@ proc metal_net {name} {
 # that a step run again starts from its own input. The antenna step writes spares_used.txt. Each
 # row keeps the point that its distance is measured from (x_um, y_um), so that a later step can
 # measure again when it moves a patch cell to another spare.
-set out [open $eco_dir/spares_used_layout.txt w]
+set out [open $eco_dir/spares_used_5_3_eco.txt w]
 puts $out "# new_cell kind spare spare_kind distance_um x_um y_um"
 dict for {name pins} [dict get $patch pins] {
   set spare [dict get $chosen $name]
@@ -188,7 +188,7 @@ file copy -force [file dirname $::env(RESULTS_DIR)]/$::env(ECO_BASE_VARIANT)/sca
 
 # ROUTING
 set patched [lmap name [dict keys $chosen] {dict get $chosen $name}]
-set out [open $eco_dir/patch_cells.txt w]
+set out [open $eco_dir/patch_cells_5_3_eco.txt w]
 foreach inst $patched { puts $out [$inst getName] }
 close $out
 set rerouted [patch_unroute $touched]

@@ -66,11 +66,11 @@ proc metal_macro_input {net} {
   return 0
 }
 
-proc metal_diodes {round} {
+# The pins that check_antennas reports over the rule, as sorted pairs of net name and pin, without
+# the nets that reach an SRAM input.
+proc metal_violations {label report} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set report $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log
-  if {[check_antennas -report_file $report] == 0} { return 0 }
+  if {[check_antennas -report_file $report] == 0} { return {} }
   set pins {}
   set net ""
   set in [open $report]
@@ -79,14 +79,14 @@ proc metal_diodes {round} {
       set net [$block findNet [string trim $name]]
       set pin ""
       if {$net ne "NULL" && [metal_macro_input $net]} {
-        utl::warn FLW 941 "Metal ECO antenna round $round: [$net getName] reaches an SRAM input and gets no diode."
+        utl::warn FLW 941 "Metal ECO antenna $label: [$net getName] reaches an SRAM input and gets no diode."
         set net ""
       }
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
     } elseif {$net eq ""} {
     } elseif {[string match *(VIOLATED)* $line]} {
       if {$net eq "NULL" || $pin eq ""} {
-        utl::error FLW 942 "Metal ECO antenna round $round: violation without a net or pin in $report."
+        utl::error FLW 942 "Metal ECO antenna $label: violation without a net or pin in $report."
       }
       lappend pins [list [$net getName] $pin]
     }
@@ -95,7 +95,53 @@ proc metal_diodes {round} {
   # Pins are sorted by net name, because their order decides which of them takes a free diode
   # first. A handle's text holds its address, which changes from run to run (metal-3 and metal-4
   # listed round 1's nets in other orders from the same database).
-  set pins [lsort -unique $pins]
+  return [lsort -unique $pins]
+}
+
+# The nearest spare diode still on its tie net, as a list of distance and instance, or an empty list.
+proc metal_free_diode {x y} {
+  set best {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_diode_* [$inst getName]]} continue
+    set tie [[$inst findITerm DIODE] getNet]
+    if {$tie ne "NULL" && ![string match spare_tie_* [$tie getName]]} continue
+    lassign [$inst getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  return $best
+}
+
+# The diode leaves its tie net for the net; returns the tie net, whose wire must go too.
+proc metal_join_diode {diode net pin distance x y label} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $diode setDoNotTouch 0
+  set pin_of_diode [$diode findITerm DIODE]
+  set tie [$pin_of_diode getNet]
+  if {$tie ne "NULL"} {
+    $tie setDoNotTouch 0
+    $pin_of_diode disconnect
+    $tie setDoNotTouch 1
+  }
+  $pin_of_diode connect $net
+  $diode setDoNotTouch 1
+  lappend ::metal_joined [list [$diode getName] [[$diode getMaster] getName] $pin $distance $x $y]
+  utl::info FLW 944 "Metal ECO antenna $label: [$diode getName] joins [$net getName] at $pin, [format %.1f [expr {$distance / double($dbu)}]] um away."
+  return $tie
+}
+
+proc metal_pin_xy {pin} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc metal_diodes {round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [metal_violations "round $round" $::env(REPORTS_DIR)/5_3_eco_antennas_$round.log]
   if {![llength $pins]} { return 0 }
 
   set base_pins [dict create]
@@ -117,18 +163,8 @@ proc metal_diodes {round} {
       dict set restore $name 1
       continue
     }
-    set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
-    lassign [$iterm getAvgXY] found x y
-    set best {}
-    foreach inst [$block getInsts] {
-      if {![string match spare_diode_* [$inst getName]]} continue
-      set tie [[$inst findITerm DIODE] getNet]
-      if {$tie ne "NULL" && ![string match spare_tie_* [$tie getName]]} continue
-      lassign [$inst getLocation] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
-    }
+    lassign [metal_pin_xy $pin] x y
+    set best [metal_free_diode $x $y]
     # The first round only routes the net again: the ECO's router moves wires of nets that it did
     # not change, and a fresh route usually clears them. Later rounds take a spare diode within
     # reach and route the net again where none is.
@@ -138,19 +174,8 @@ proc metal_diodes {round} {
       continue
     }
     lassign $best distance diode
-    $diode setDoNotTouch 0
-    set pin_of_diode [$diode findITerm DIODE]
-    if {[$pin_of_diode getNet] ne "NULL"} {
-      set tie [$pin_of_diode getNet]
-      $tie setDoNotTouch 0
-      $pin_of_diode disconnect
-      $tie setDoNotTouch 1
-      dict set nets [$tie getName] $tie
-    }
-    $pin_of_diode connect $net
-    $diode setDoNotTouch 1
-    lappend ::metal_joined [list [$diode getName] [[$diode getMaster] getName] $pin $distance $x $y]
-    utl::info FLW 944 "Metal ECO antenna round $round: [$diode getName] joins [$net getName] at $pin, [format %.1f [expr {$distance / double($dbu)}]] um away."
+    set tie [metal_join_diode $diode $net $pin $distance $x $y "round $round"]
+    if {$tie ne "NULL"} { dict set nets [$tie getName] $tie }
     dict set nets [$net getName] $net
   }
   dict for {name net} $nets {
@@ -206,7 +231,51 @@ eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_last_drc.rpt -o
 if {![design_is_routed -verbose]} {
   utl::error FLW 931 "Metal ECO: the design has unrouted nets after the last route."
 }
-utl::info FLW 939 "Metal ECO antennas: [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log] nets over the rule."
+# AFTER THE LAST ROUTE
+# The last route moves wires near the router's violations, of nets that the rounds above never saw,
+# and can put one of them over the rule (on the grade's release 2.1 placement: a weight-store
+# column word and a placement buffer's input net, both on met2, at ratios of 453 and 465 against
+# 400, found only by the sign-off). So the rule is checked again after it, at most three times:
+# each gate over the rule takes the nearest free spare diode within the reach above, or, where none
+# is, its net is only routed again, and the router, free as in the last route, routes the changed
+# nets. No base wire is put back here, since only a held session could make room for it.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set pins [metal_violations "check $pass after the last route" $::env(REPORTS_DIR)/5_3_eco_antennas_last_$pass.log]
+  if {![llength $pins]} break
+  global_route -start_incremental
+  set nets [dict create]
+  foreach item $pins {
+    lassign $item name pin
+    set net [[ord::get_db_block] findNet $name]
+    lassign [metal_pin_xy $pin] x y
+    set best [metal_free_diode $x $y]
+    if {![llength $best] || [lindex $best 0] > $::diode_reach} {
+      utl::info FLW 938 "Metal ECO antenna check $pass after the last route: [$net getName] is routed again ($pin)."
+    } else {
+      lassign $best distance diode
+      set tie [metal_join_diode $diode $net $pin $distance $x $y "check $pass after the last route"]
+      if {$tie ne "NULL"} { dict set nets [$tie getName] $tie }
+    }
+    dict set nets [$net getName] $net
+  }
+  if {![dict size $nets]} {
+    global_route -end_incremental
+    break
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  eco_global_route_end
+  eco_detailed_route [list -output_drc $::env(REPORTS_DIR)/5_3_eco_last_drc_$pass.rpt -or_seed $::env(OR_SEED) -verbose 1]
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 931 "Metal ECO: the design has unrouted nets after the route $pass after the last."
+  }
+}
+set over [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
+utl::info FLW 939 "Metal ECO antennas: $over nets over the rule."
+if {$over} {
+  utl::warn FLW 930 "Metal ECO antennas: $over nets stay over the rule after three checks after the last route; see $::env(REPORTS_DIR)/5_3_eco_antennas.log."
+}
 
 global_connect
 check_placement
@@ -237,7 +306,7 @@ if {[tcl::mathfunc::min {*}$slacks] < 0} {
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set rows {}
 set served [dict create]
-set in [open $eco_dir/spares_used_timing.txt]
+set in [open $eco_dir/spares_used_5_3_eco2.txt]
 while {[gets $in line] >= 0} {
   if {[string match #* $line]} continue
   set row [regexp -all -inline {\S+} $line]

@@ -1,6 +1,15 @@
+# TIMING PASS OF THE METAL-ONLY ECO
+# Runs twice (mk/eco_flow.mk), each time on parasitics extracted from its input in a session of
+# their own: METAL_TIMING_INPUT and METAL_TIMING_OUTPUT name the databases without their suffix,
+# and each pass reads the records that the step before it wrote under its input's name and writes
+# its own under its output's name (patch_cells_NAME.txt, spares_used_NAME.txt), so that a pass
+# run again starts from its own input. The second pass routes nothing when the first has left no
+# net of the patch over its limits.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_3_eco.odb 5_1_grt.sdc
+set timing_input $::env(METAL_TIMING_INPUT)
+set timing_output $::env(METAL_TIMING_OUTPUT)
+load_design $timing_input.odb 5_1_grt.sdc
 source flow/padding.tcl
 source eco/repair.tcl
 source eco/route.tcl
@@ -12,7 +21,7 @@ set eco_dir $::env(OBJECTS_DIR)/eco
 
 # PARASITICS
 foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/5_3_eco_$corner.spef
+  read_spef -corner $corner $eco_dir/${timing_input}_$corner.spef
 }
 
 proc metal_timing_report {label} {
@@ -24,7 +33,7 @@ proc metal_timing_report {label} {
 
 # PATCHED PATHS
 set patched {}
-set in [open $eco_dir/patch_cells.txt]
+set in [open $eco_dir/patch_cells_$timing_input.txt]
 while {[gets $in name] >= 0} {
   lappend patched [$block findInst $name]
 }
@@ -42,7 +51,7 @@ metal_timing_report "after routing"
 # SPARES USED
 set rows {}
 set served [dict create]
-set in [open $eco_dir/spares_used_layout.txt]
+set in [open $eco_dir/spares_used_$timing_input.txt]
 while {[gets $in line] >= 0} {
   if {[string match #* $line]} continue
   set row [regexp -all -inline {\S+} $line]
@@ -97,6 +106,7 @@ foreach net [dict keys [patch_violating_nets]] {
   $buffer setDoNotTouch 1
   dict set touched [$net getName] 1
   dict set touched [$output getName] 1
+  dict set patch_cells $buffer 1
   incr handed
   # The buffer gets a row for each patch cell whose input it took.
   set cells [dict create]
@@ -120,6 +130,69 @@ proc metal_family {inst} {
   regsub {_[0-9]+$} [[$inst getMaster] getName] {} family
   return $family
 }
+# Where the family has no larger free spare within 40 um, every load of the net goes behind the
+# free spare buffer nearest to the driver within 150 um, one of drive 4 or more where there is one
+# in reach, and that buffer joins the patch. (On the grade's release 2.1 placement, a nor2_1 spare
+# drove one patch net to 14 loads at 1.219 ns of slew against 1.0, with no larger nor2 in reach.)
+proc metal_load_buffer {net small} {
+  global block dbu patch_cells served rows touched buffered
+  lassign [[$net getFirstOutput] getAvgXY] found dx dy
+  set near {}
+  set strong {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_buf_* [$inst getName]] || [[$inst findITerm X] getNet] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > 150 * $dbu} continue
+    if {![llength $near] || $distance < [lindex $near 0]} { set near [list $distance $inst] }
+    if {[metal_drive $inst] >= 4 && (![llength $strong] || $distance < [lindex $strong 0])} {
+      set strong [list $distance $inst]
+    }
+  }
+  set best [expr {[llength $strong] ? $strong : $near}]
+  if {![llength $best]} {
+    utl::warn FLW 948 "Metal ECO timing: [$net getName] misses its limit; [$small getName] has no larger free spare within 40 um and no free spare buffer is within 150 um."
+    return
+  }
+  lassign $best distance buffer
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+  }
+  $buffer setDoNotTouch 0
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    [$input getNet] setDoNotTouch 0
+    dict set touched [[$input getNet] getName] 1
+    $input disconnect
+  }
+  $input connect $net
+  set output [odb::dbNet_create $block [$buffer getName]_x]
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setDoNotTouch 1
+  dict set touched [$net getName] 1
+  dict set touched [$output getName] 1
+  dict set patch_cells $buffer 1
+  incr buffered
+  # The buffer gets a row for each cell whose input it took: the patch cell that a spare serves, or
+  # a cell of the base revision by its own name.
+  set cells [dict create]
+  foreach iterm $loads {
+    set name [[$iterm getInst] getName]
+    dict set cells [expr {[dict exists $served $name] ? [dict get $served $name] : $name}] 1
+  }
+  foreach cell [dict keys $cells] {
+    lappend rows [list $cell load_buffer [$buffer getName] [[$buffer getMaster] getName] \
+      [format %.1f [expr {$distance / double($dbu)}]] [format %.3f [expr {$dx / double($dbu)}]] \
+      [format %.3f [expr {$dy / double($dbu)}]]]
+  }
+  utl::info FLW 916 "Metal ECO timing: [$net getName] misses its limit and [$small getName] has no larger free spare within 40 um; its [llength $loads] loads move behind [$buffer getName] ([[$buffer getMaster] getName]), [format %.1f [expr {$distance / double($dbu)}]] um from the driver."
+}
+set buffered 0
 set swapped 0
 foreach net [dict keys [patch_violating_nets]] {
   set driver [$net getFirstOutput]
@@ -141,7 +214,7 @@ foreach net [dict keys [patch_violating_nets]] {
     if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst] }
   }
   if {![llength $best]} {
-    utl::warn FLW 948 "Metal ECO timing: [$net getName] misses its limit and [$small getName] has no larger free spare within 40 um."
+    metal_load_buffer $net $small
     continue
   }
   lassign $best distance large
@@ -181,20 +254,18 @@ foreach net [dict keys [patch_violating_nets]] {
   incr swapped
   utl::info FLW 947 "Metal ECO timing: [$net getName] misses its limit; [$small getName] hands its connections to [$large getName], [format %.1f [expr {$distance / double($dbu)}]] um away."
 }
-if {$swapped} {
-  set out [open $eco_dir/patch_cells.txt w]
-  foreach inst [dict keys $patch_cells] { puts $out [$inst getName] }
-  close $out
-}
-set out [open $eco_dir/spares_used_timing.txt w]
+set out [open $eco_dir/patch_cells_$timing_output.txt w]
+foreach inst [dict keys $patch_cells] { puts $out [$inst getName] }
+close $out
+set out [open $eco_dir/spares_used_$timing_output.txt w]
 puts $out "# new_cell kind spare spare_kind distance_um x_um y_um"
 foreach row $rows { puts $out [join $row " "] }
 close $out
 
-if {$handed || $swapped} {
+if {$handed || $swapped || $buffered} {
   set rerouted [patch_unroute $touched]
   eco_global_route_end
-  eco_held_route [list -or_seed $::env(OR_SEED) -verbose 1] $eco_dir/held_timing
+  eco_held_route [list -or_seed $::env(OR_SEED) -verbose 1] $eco_dir/held_$timing_output
   if {![design_is_routed -verbose]} {
     utl::error FLW 959 "Metal ECO timing: the design has unrouted nets after detailed routing."
   }
@@ -202,4 +273,4 @@ if {$handed || $swapped} {
   eco_global_route_end
   utl::info FLW 949 "Metal ECO timing: no net that the patch reads or drives misses its limits."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco2.odb
+orfs_write_db $::env(RESULTS_DIR)/$timing_output.odb

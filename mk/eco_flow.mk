@@ -75,11 +75,15 @@ $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_FILES) eco/met
 	$(call eco_stage,eco/metal.tcl,5_3_eco_layout)
 	test -f $@
 
+# Two timing passes, each on parasitics extracted from its own input: the second mends what the
+# first one's changes left over their limits, and routes nothing where there is nothing to mend.
 $(ECO_RESULTS)/5_3_eco2.odb: $(ECO_RESULTS)/5_3_eco.odb eco/metal_timing.tcl eco/repair.tcl eco/route.tcl \
     eco/held_route.tcl eco/held_scratch.tcl flow/extract.tcl
-	rm -f $@
+	rm -f $@ $(ECO_RESULTS)/5_3_eco_timing1.odb
 	$(call eco_stage,flow/extract.tcl,5_3_eco_extract) EXTRACT_ODB=5_3_eco.odb
-	$(call eco_stage,eco/metal_timing.tcl,5_3_eco_timing)
+	$(call eco_stage,eco/metal_timing.tcl,5_3_eco_timing) METAL_TIMING_INPUT=5_3_eco METAL_TIMING_OUTPUT=5_3_eco_timing1
+	$(call eco_stage,flow/extract.tcl,5_3_eco_timing1_extract) EXTRACT_ODB=5_3_eco_timing1.odb
+	$(call eco_stage,eco/metal_timing.tcl,5_3_eco_timing2) METAL_TIMING_INPUT=5_3_eco_timing1 METAL_TIMING_OUTPUT=5_3_eco2
 	test -f $@
 
 # The antenna step puts a base net's wire back from the base revision's final DEF.

@@ -35,7 +35,7 @@ def main():
         if line.startswith('#'):
             continue
         new, kind, spare, spare_kind, distance = line.split()[:5]
-        if kind in ('read_buffer', 'antenna_diode'):
+        if kind in ('read_buffer', 'load_buffer', 'antenna_diode'):
             continue
         own[family(kind)].append(float(distance))
         key = new.replace('\\', '')

@@ -10,7 +10,8 @@ parser.add_argument('odb')
 parser.add_argument('used', help='spares_used.txt of the ECO')
 parser.add_argument('--patch', help="the ECO's patch.txt: every pin of a new cell must be on the patch's net")
 arguments = parser.parse_args()
-EXTRA_KINDS = ('read_buffer', 'antenna_diode')
+BUFFER_KINDS = ('read_buffer', 'load_buffer')
+EXTRA_KINDS = BUFFER_KINDS + ('antenna_diode',)
 
 db = odb.dbDatabase.create()
 odb.read_db(db, arguments.odb)
@@ -84,23 +85,24 @@ for name in sorted(listed - in_use):
     faults.append(f'{name} is in the record and not in use')
 
 # READ BUFFERS AND DIODES
-# A read buffer must drive a pin of the cell that it serves, and a diode must be on a net of it.
+# A read or load buffer must drive a pin of the cell that it serves, and a diode must be on a net of
+# it.
 cell_spare = {new_cell: spare for spare, new_cell in serving.items()}
 buffered = {}
 for new_cell, kind, spare, spare_kind, *rest in rows:
     if kind not in EXTRA_KINDS or spare not in spares:
         continue
     gate = spares.get(cell_spare.get(new_cell)) or block.findInst(new_cell)
-    pin = spares[spare].findITerm('X' if kind == 'read_buffer' else 'DIODE')
+    pin = spares[spare].findITerm('X' if kind in BUFFER_KINDS else 'DIODE')
     gate_nets = {net_name(iterm) for iterm in gate.getITerms()} if gate else set()
     if gate is None or net_name(pin) not in gate_nets:
         faults.append(f'{spare} ({kind}) is on no net of {new_cell}')
-    if kind == 'read_buffer':
+    if kind in BUFFER_KINDS:
         buffered.setdefault(new_cell, {})[net_name(pin)] = net_name(spares[spare].findITerm('A'))
 
 # PATCH NETS
 # A spare flip-flop keeps its own output net, which carries its chain on, so the patch's name for
-# that net stands for the spare's. A pin that a read buffer took is on the buffer's output.
+# that net stands for the spare's. A pin that a read or load buffer took is on the buffer's output.
 checked = 0
 if arguments.patch:
     lines = [line.rstrip('\n').split('\t') for line in open(arguments.patch)]
