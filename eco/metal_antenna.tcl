@@ -232,13 +232,13 @@ if {![design_is_routed -verbose]} {
   utl::error FLW 931 "Metal ECO: the design has unrouted nets after the last route."
 }
 # AFTER THE LAST ROUTE
-# The last route moves wires near the router's violations, of nets that the rounds above never saw,
-# and can put one of them over the rule (on the grade's release 2.1 placement: a weight-store
-# column word and a placement buffer's input net, both on met2, at ratios of 453 and 465 against
-# 400, found only by the sign-off). So the rule is checked again after it, at most three times:
-# each gate over the rule takes the nearest free spare diode within the reach above, or, where none
-# is, its net is only routed again, and the router, free as in the last route, routes the changed
-# nets. No base wire is put back here, since only a held session could make room for it.
+# The last route moves wires near the router's violations, of nets that the rounds above did not
+# check, and can put one of them over the rule. So the rule is checked again after it, at most
+# three times: each gate over the rule takes the nearest free spare diode within the reach above,
+# or, where none is, its net is only routed again, and the router, free as in the last route,
+# routes the changed nets. No base wire is put back here, since only a held session could make
+# room for it. Nets that still break the rule after the third check are reported and left to the
+# sign-off, which fails on them.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set pins [metal_violations "check $pass after the last route" $::env(REPORTS_DIR)/5_3_eco_antennas_last_$pass.log]
   if {![llength $pins]} break

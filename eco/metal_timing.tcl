@@ -132,8 +132,8 @@ proc metal_family {inst} {
 }
 # Where the family has no larger free spare within 40 um, every load of the net goes behind the
 # free spare buffer nearest to the driver within 150 um, one of drive 4 or more where there is one
-# in reach, and that buffer joins the patch. (On the grade's release 2.1 placement, a nor2_1 spare
-# drove one patch net to 14 loads at 1.219 ns of slew against 1.0, with no larger nor2 in reach.)
+# in reach, and that buffer joins the patch. A net that no free buffer reaches is reported and
+# left to the sign-off, which fails on it.
 proc metal_load_buffer {net small} {
   global block dbu patch_cells served rows touched buffered
   lassign [[$net getFirstOutput] getAvgXY] found dx dy
