@@ -60,6 +60,21 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# A load pin moves to another net. Spare cells in use are dont_touch, which forbids the move, so
+# the marks of the cell and of the pin's old net are lifted for it and put back.
+proc metal_move_load {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set held [$inst isDoNotTouch]
+  set old_held [$old isDoNotTouch]
+  $inst setDoNotTouch 0
+  $old setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+  $old setDoNotTouch $old_held
+}
+
 # READ NETS OVER THEIR LIMITS
 # A net that the patch reads and that misses its slew or capacitance limit hands the patch's loads
 # to the spare buffer that stands beside its driver. Nothing is sized and no cell is added.
@@ -96,13 +111,13 @@ foreach net [dict keys [patch_violating_nets]] {
     dict set touched [[$input getNet] getName] 1
     $input disconnect
   }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $input connect $net
+  $net setDoNotTouch $net_held
   set output [odb::dbNet_create $block [$buffer getName]_x]
   [$buffer findITerm X] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
+  foreach iterm $loads { metal_move_load $iterm $output }
   $buffer setDoNotTouch 1
   dict set touched [$net getName] 1
   dict set touched [$output getName] 1
@@ -166,13 +181,13 @@ proc metal_load_buffer {net small} {
     dict set touched [[$input getNet] getName] 1
     $input disconnect
   }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $input connect $net
+  $net setDoNotTouch $net_held
   set output [odb::dbNet_create $block [$buffer getName]_x]
   [$buffer findITerm X] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
+  foreach iterm $loads { metal_move_load $iterm $output }
   $buffer setDoNotTouch 1
   dict set touched [$net getName] 1
   dict set touched [$output getName] 1

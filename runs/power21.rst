@@ -267,4 +267,19 @@ The metal-only ECO (ECO variant ``metal83``, 4 threads) ran on power-3's final d
     Metal ECO antennas: 1 nets over the rule.
     ECO after routing: setup WNS 0.111 ns at slow, 1.990 ns at fast; hold WNS 0.384 ns at slow, 0.072 ns at fast; slew 14 and capacitance 0 pins over their limits.
 
-Setup and hold hold, but 14 pins are over their slew limit, on patch nets that a small spare (``nor2_1``, ``nor3_4``) drives over a longer wire than on grade83-2, and one net is over the antenna rule after the third antenna round. The spare plan on the new placement therefore needs larger spares within reach of the weight store's and refill port's patch cells, and the revised level has no sign-off or power figure yet.
+Setup and hold hold, but 14 pins are over their slew limit, on patch nets that a small spare (``nor2_1``, ``nor3_4``) drives over a longer wire than on grade83-2, and one net is over the antenna rule after the third antenna round. The spare plan on the new placement has no larger ``nor2`` within 40 um of that patch cell. The metal ECO's scripts now mend such a net with a spare buffer (run main-1, below).
+
+Clean-checkout build of main (run main-1)
+-----------------------------------------
+
+Main was built from a fresh checkout with an empty build folder, ``make FLOW_VARIANT=grade83 gds`` at commit 651e8d0 and then ``make -k -j 2 signoff`` at commit e3b13fa (8 threads for the flow, 4 for the metal ECO, ``-j 8`` for the sign-off), on the 15-core machine with no other run beside the base flow. The commits between the two change only the metal ECO's scripts and the spare record check, which the base flow does not read.
+
+The base flow took 2 h 48 min from synthesis to GDS (file times: netlist 02:56, spares 03:13, clock tree 03:21, global route 03:39, detailed route 04:44, repair round 05:34, GDS 05:43). Its figures are power-3's: 5,385 diodes after the last antenna round at global route, with 56 slew and 3 capacitance pins on that estimate, and after the repair round setup WNS +0.109 ns at slow and hold WNS +0.072 ns at fast with 0 slew and 0 capacitance pins (the flow's own figures). The metal ECO's layout step put the patch on the same 129 spares (17 pins rewired, 59 unused cells left in place) and routed the same 248 nets.
+
+The metal ECO's timing and antenna steps now mend what power-3's left:
+
+- A patch net over its slew or capacitance limit whose family has no larger free spare within 40 um hands every load to the nearest free spare buffer within 150 um of its driver, one of drive 4 or more where one is in reach, and the buffer joins the patch (record kind ``load_buffer``). ``weight_store/patch_58_net``, which ``spare_nor2_1_144`` drives to 14 loads, is such a net.
+- The timing step runs twice, each pass on an extraction of its own input, so that the second pass reads the first one's routes.
+- After the antenna step's last free route the rule is checked again, at most three times: each gate over the rule takes a free spare diode within 150 um, or its net is routed again where none is. A clean-checkout ``make signoff`` of commit 651e8d0 found two nets over the rule on the ECO's final database (``weight_store/column_word[55]`` and ``net10475``, both on met2, ratios 453.17 and 464.77 against 400); at which of the ECO's routes they broke it has not been traced.
+
+RESULTS_PLACEHOLDER

@@ -155,9 +155,9 @@ Main's `make signoff` now builds release 2.1's design: the 83.3 MHz grade with e
 | gates beside their SRAM pins, out of the control region and channels | met on trial power-3 | floorplan check 72 of 72 on its placed and clock-tree databases | runs/power21.rst |
 | advance loop with the read gates | met on trial power-3 | at least +2.37 ns at the clock tree (grade83-2: +3.18 with the same estimates) | runs/power21.rst |
 | wire estimate with the kit's resistance per corner | in the flow | routed repair round read 90 slew pins (grade83-2: 246) | runs/power21.rst, runs/build_time.rst |
-| build within a session | open | power-3's base flow took about 3 h 10 min of stage time from synthesis to GDS on a loaded machine (grade83-2: 5 h 02), its sign-off 50 min; the clean build is not run | runs/build_time.rst |
+| build within a session | open | a clean-checkout base flow (run main-1, commit 651e8d0) took 2 h 48 min from synthesis to GDS with no other run beside it (grade83-2: 5 h 02 under load); the whole `make signoff` has not yet ended within a session | runs/power21.rst, runs/build_time.rst |
 | `power_mw` at most 192 mW, both levels | open | 183.0 mW on trial power-3's base sign-off, its SRAM share an estimate (every other check passes but the record, which holds release 2.0's figures); the revised level is not yet signed off | runs/power21.rst |
-| revised revision as a metal-only ECO on the new base | open | power-3's metal ECO ends with 14 slew pins on patch nets driven by small spares and 1 net over the antenna rule; the spare plan needs larger spares near the patch | runs/power21.rst |
+| revised revision as a metal-only ECO on the new base | open (miss) | `make signoff` of commit 651e8d0 fails `huningue_83_eco` on 14 pins over the slew limit at ss (worst 1.219 ns against 1.0, loads of `weight_store/patch_58_net`, driven by the spare `nor2_1`) in both modes and 2 nets over the antenna rule (453.17 and 464.77 against 400, met2). The ECO's timing step now puts such a net's loads behind a spare buffer and runs twice, and its antenna step checks the rule again after its last route; run main-1 of that fix had not ended when this README was written | runs/power21.rst |
 | antenna diodes by cause | measured | 6,843 diodes on grade83-2, 4,027 from the 30% margin rounds; a 5% margin gives 3,231 at global route (not yet in the flow) | runs/antenna_diodes.rst |
 
 Open
@@ -197,7 +197,7 @@ Known weaknesses
 - The bench's list of extra cases per run is fixed inside the bench, because the sign-off bench takes at most twelve runs.
 - The mutant proofs rest on the abstractions listed in the test plan.
 - CI's layout part stops after global placement, and its floorplan and scan checks run on the globally placed database.
-- The ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins).
+- The placed ECO's timing step routes its repairs again without a new extraction, so the first reading of that routing is the antenna step's (on eco-5 it found 0 slew pins). The metal ECO's timing step runs twice, the second pass on an extraction of the first one's routes.
 - The port budgets of each revision's SDC are measured from the register nearest its tree's mean arrival, which is a different register in the two revisions (the same budgets and insertion).
 
 Size and structure
