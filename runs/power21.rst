@@ -282,4 +282,19 @@ The metal ECO's timing and antenna steps now mend what power-3's left:
 - The timing step runs twice, each pass on an extraction of its own input, so that the second pass reads the first one's routes.
 - After the antenna step's last free route the rule is checked again, at most three times: each gate over the rule takes a free spare diode within 150 um, or its net is routed again where none is. A clean-checkout ``make signoff`` of commit 651e8d0 found two nets over the rule on the ECO's final database (``weight_store/column_word[55]`` and ``net10475``, both on met2, ratios 453.17 and 464.77 against 400); at which of the ECO's routes they broke it has not been traced.
 
-RESULTS_PLACEHOLDER
+What run main-1 has measured so far::
+
+    Metal ECO timing after routing: setup WNS 0.110 ns at slow, 1.986 ns at fast; hold WNS 0.384 ns at slow, 0.072 ns at fast; slew 23 and capacitance 0 pins over their limits.
+    Metal ECO timing: weight_store/patch_69_net misses its limit; spare_nor2_1_146 hands its connections to spare_nor2_8_261, 2.8 um away.
+    [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_nor2_2_232
+
+The layout step's routes leave 23 pins over the slew limit. The first timing pass, at commit e3b13fa, moved one patch gate onto a larger spare and then stopped when it handed the next net's loads to a buffer, because spare cells in use are dont_touch. Commit acd3a43 lifts the mark for each such move, and the timing step was started again from the layout step's database at 08:13. Its first pass then mended the three patch nets that it found over their limits::
+
+    Metal ECO timing: weight_store/patch_69_net misses its limit; spare_nor2_1_146 hands its connections to spare_nor2_8_261, 2.8 um away.
+    Metal ECO timing: refill_port/patch_47_net misses its limit and spare_nor3_4_257 has no larger free spare within 40 um; its 9 loads move behind spare_buf_4_321 (sky130_fd_sc_hd__buf_4), 15.0 um from the driver.
+    Metal ECO timing: weight_store/patch_58_net misses its limit and spare_nor2_1_144 has no larger free spare within 40 um; its 3 loads move behind spare_buf_6_272 (sky130_fd_sc_hd__buf_6), 6.4 um from the driver.
+    ECO route: 10 nets without a wire to route in a held session
+
+Its held route had not ended when this record was written, so the slew of those nets after the change, the second pass, the antenna step, the revised sign-off and the revised level's own checks do not exist for this build: the fix is not yet measured. The base level's sign-off ran beside it (``signoff run signoff/huningue_83.toml -D variant=grade83 -j 8 --record``, started at 07:34).
+
+The base level's sign-off of this build gave SIGNOFF PASS (``huningue_83``: 29 passed; frozen, rebuilt, levels, faults and record not applicable), 07:34 to 08:33 (drc 49 minutes of it), with power-3's figures: ``power_mw`` 182.97 at tt, hold +0.065 ns at ff, 3.374e6 um of wire, 1,472 excepted endpoints. Its ``--record`` rewrote runs/signoff.csv, and that change was not kept: the record stays release 2.0's until both levels of one build pass.

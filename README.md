@@ -156,8 +156,8 @@ Main's `make signoff` now builds release 2.1's design: the 83.3 MHz grade with e
 | advance loop with the read gates | met on trial power-3 | at least +2.37 ns at the clock tree (grade83-2: +3.18 with the same estimates) | runs/power21.rst |
 | wire estimate with the kit's resistance per corner | in the flow | routed repair round read 90 slew pins (grade83-2: 246) | runs/power21.rst, runs/build_time.rst |
 | build within a session | open | a clean-checkout base flow (run main-1, commit 651e8d0) took 2 h 48 min from synthesis to GDS with no other run beside it (grade83-2: 5 h 02 under load); the whole `make signoff` has not yet ended within a session | runs/power21.rst, runs/build_time.rst |
-| `power_mw` at most 192 mW, both levels | open | 183.0 mW on trial power-3's base sign-off, its SRAM share an estimate (every other check passes but the record, which holds release 2.0's figures); the revised level is not yet signed off | runs/power21.rst |
-| revised revision as a metal-only ECO on the new base | open (miss) | `make signoff` of commit 651e8d0 fails `huningue_83_eco` on 14 pins over the slew limit at ss (worst 1.219 ns against 1.0, loads of `weight_store/patch_58_net`, driven by the spare `nor2_1`) in both modes and 2 nets over the antenna rule (453.17 and 464.77 against 400, met2). The ECO's timing step now puts such a net's loads behind a spare buffer and runs twice, and its antenna step checks the rule again after its last route; run main-1 of that fix had not ended when this README was written | runs/power21.rst |
+| `power_mw` at most 192 mW, both levels | open | 182.97 mW on the base sign-off of run main-1 (SIGNOFF PASS with `--record`, commit e3b13fa, the record not kept) as on trial power-3, its SRAM share an estimate; the revised level is not yet signed off | runs/power21.rst |
+| revised revision as a metal-only ECO on the new base | open (miss) | `make signoff` of commit 651e8d0 fails `huningue_83_eco` on 14 pins over the slew limit at ss (worst 1.219 ns against 1.0, loads of `weight_store/patch_58_net`, driven by the spare `nor2_1`) in both modes and 2 nets over the antenna rule (453.17 and 464.77 against 400, met2). The ECO's timing step now puts such a net's loads behind a spare buffer and runs twice, and its antenna step checks the rule again after its last route. On run main-1 the layout step's routes left 23 slew pins; the first timing pass stopped on a dont_touch spare (fixed in acd3a43); started again, it moved `patch_69_net` onto a `nor2_8` spare and put the loads of `patch_58_net` and `refill_port/patch_47_net` behind spare buffers, and its route had not ended when this README was written, so the fix is not yet measured and the revised level is not signed off | runs/power21.rst |
 | antenna diodes by cause | measured | 6,843 diodes on grade83-2, 4,027 from the 30% margin rounds; a 5% margin gives 3,231 at global route (not yet in the flow) | runs/antenna_diodes.rst |
 
 Open
