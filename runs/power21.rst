@@ -272,29 +272,76 @@ Setup and hold hold, but 14 pins are over their slew limit, on patch nets that a
 Clean-checkout build of main (run main-1)
 -----------------------------------------
 
-Main was built from a fresh checkout with an empty build folder, ``make FLOW_VARIANT=grade83 gds`` at commit 651e8d0 and then ``make -k -j 2 signoff`` at commit e3b13fa (8 threads for the flow, 4 for the metal ECO, ``-j 8`` for the sign-off), on the 15-core machine with no other run beside the base flow. The commits between the two change only the metal ECO's scripts and the spare record check, which the base flow does not read.
+Main was built from a fresh checkout with an empty build folder: ``make FLOW_VARIANT=grade83 gds`` at commit 651e8d0, the metal ECO's steps at the commits named below, and ``make -k -j 2 signoff`` at commit 48a38f9 (8 threads for the flow, 4 for the metal ECO, ``-j 8`` for the sign-off), on the 15-core machine with no other run beside the base flow. The commits after 651e8d0 change only the metal ECO's scripts, the spare record check and documents, none of which the base flow reads. An earlier base-level sign-off of the same base database, at commit e3b13fa, also gave SIGNOFF PASS with the same figures.
 
 The base flow took 2 h 48 min from synthesis to GDS (file times: netlist 02:56, spares 03:13, clock tree 03:21, global route 03:39, detailed route 04:44, repair round 05:34, GDS 05:43). Its figures are power-3's: 5,385 diodes after the last antenna round at global route, with 56 slew and 3 capacitance pins on that estimate, and after the repair round setup WNS +0.109 ns at slow and hold WNS +0.072 ns at fast with 0 slew and 0 capacitance pins (the flow's own figures). The metal ECO's layout step put the patch on the same 129 spares (17 pins rewired, 59 unused cells left in place) and routed the same 248 nets.
 
 The metal ECO's timing and antenna steps now mend what power-3's left:
 
-- A patch net over its slew or capacitance limit whose family has no larger free spare within 40 um hands every load to the nearest free spare buffer within 150 um of its driver, one of drive 4 or more where one is in reach, and the buffer joins the patch (record kind ``load_buffer``). ``weight_store/patch_58_net``, which ``spare_nor2_1_144`` drives to 14 loads, is such a net.
+- A patch net over its slew or capacitance limit whose family has no larger free spare within 40 um hands every load to the nearest free spare buffer within 150 um of its driver, one of drive 4 or more where one is in reach, and the buffer joins the patch (record kind ``load_buffer``). ``weight_store/patch_58_net``, which ``spare_nor2_1_144`` drives to 3 loads, and ``refill_port/patch_47_net``, which ``spare_nor3_4_257`` drives to 9 (among them ``spare_nor3_4_258/A`` and ``spare_a21oi_2_188/B1``, the worst pins of the earlier clean-checkout sign-off), are such nets.
 - The timing step runs twice, each pass on an extraction of its own input, so that the second pass reads the first one's routes.
 - After the antenna step's last free route the rule is checked again, at most three times: each gate over the rule takes a free spare diode within 150 um, or its net is routed again where none is. A clean-checkout ``make signoff`` of commit 651e8d0 found two nets over the rule on the ECO's final database (``weight_store/column_word[55]`` and ``net10475``, both on met2, ratios 453.17 and 464.77 against 400); at which of the ECO's routes they broke it has not been traced.
 
-What run main-1 has measured so far::
+The metal ECO's steps ran in the same build folder as the base flow: the layout step at commit e3b13fa (07:33 to 07:52), the timing step's two passes at commit acd3a43 (08:13 to 08:33; a start at e3b13fa stopped with an error and wrote no database), and the antenna step, the final database, the GDS and ``make -k -j 2 signoff`` at commit 48a38f9 (14:32 to 16:58, with no other run beside them). Each step read scripts, flow files and RTL whose content is the same at commit 48a38f9; the later commits change only documents and, at acd3a43, the timing step's script, which ran after it. Every ECO step ran at 4 threads.
+
+The layout step's routes left 23 pins over the slew limit. The first timing pass mended the three patch nets that it found over their limits and routed them with every other net's wire held; the second pass found none::
 
     Metal ECO timing after routing: setup WNS 0.110 ns at slow, 1.986 ns at fast; hold WNS 0.384 ns at slow, 0.072 ns at fast; slew 23 and capacitance 0 pins over their limits.
     Metal ECO timing: weight_store/patch_69_net misses its limit; spare_nor2_1_146 hands its connections to spare_nor2_8_261, 2.8 um away.
-    [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_nor2_2_232
-
-The layout step's routes leave 23 pins over the slew limit. The first timing pass, at commit e3b13fa, moved one patch gate onto a larger spare and then stopped when it handed the next net's loads to a buffer, because spare cells in use are dont_touch. Commit acd3a43 lifts the mark for each such move, and the timing step was started again from the layout step's database at 08:13. Its first pass then mended the three patch nets that it found over their limits::
-
-    Metal ECO timing: weight_store/patch_69_net misses its limit; spare_nor2_1_146 hands its connections to spare_nor2_8_261, 2.8 um away.
     Metal ECO timing: refill_port/patch_47_net misses its limit and spare_nor3_4_257 has no larger free spare within 40 um; its 9 loads move behind spare_buf_4_321 (sky130_fd_sc_hd__buf_4), 15.0 um from the driver.
     Metal ECO timing: weight_store/patch_58_net misses its limit and spare_nor2_1_144 has no larger free spare within 40 um; its 3 loads move behind spare_buf_6_272 (sky130_fd_sc_hd__buf_6), 6.4 um from the driver.
-    ECO route: 10 nets without a wire to route in a held session
+    ECO route: 115 nets copied back (105 of them free beside the routed cells); the router left 6 violations.
+    Metal ECO timing after routing: setup WNS 0.110 ns at slow, 1.986 ns at fast; hold WNS 0.384 ns at slow, 0.072 ns at fast; slew 0 and capacitance 0 pins over their limits.
+    Metal ECO timing: no net that the patch reads or drives misses its limits.
 
-Its held route had not ended when this record was written, so the slew of those nets after the change, the second pass, the antenna step, the revised sign-off and the revised level's own checks do not exist for this build: the fix is not yet measured. The base level's sign-off ran beside it (``signoff run signoff/huningue_83.toml -D variant=grade83 -j 8 --record``, started at 07:34).
+The antenna step found 4 nets over the rule on the timing step's database, routed them again in round 1, gave the base wire back to the base nets that then broke the rule in rounds 2 and 3, and after its last route joined one spare diode::
 
-The base level's sign-off of this build gave SIGNOFF PASS (``huningue_83``: 29 passed; frozen, rebuilt, levels, faults and record not applicable), 07:34 to 08:33 (drc 49 minutes of it), with power-3's figures: ``power_mw`` 182.97 at tt, hold +0.065 ns at ff, 3.374e6 um of wire, 1,472 excepted endpoints. Its ``--record`` rewrote runs/signoff.csv, and that change was not kept: the record stays release 2.0's until both levels of one build pass.
+    Metal ECO antenna check 1 after the last route: spare_diode_2_305 joins net10475 at weight_store/place7175/A, 90.3 um away.
+    Metal ECO antennas: 0 nets over the rule.
+    ECO after routing: setup WNS 0.111 ns at slow, 1.990 ns at fast; hold WNS 0.384 ns at slow, 0.072 ns at fast; slew 0 and capacitance 0 pins over their limits.
+
+``net10475`` is one of the two nets over the rule in the earlier clean-checkout sign-off; ``weight_store/column_word[55]``, the other, is not over the rule on this build. The patch uses 132 spares (the layout step's 129, two buffers and one diode); the spare record check compares them with the final database (``make eco-picture ECO_PICTURE=runs/6_final_metal83_main1.png``: 142 rows, 132 spares, 417 patch pins, 0 faults). The layout picture with the used spares in black is runs/6_final_metal83_main1.png.
+
+``make -k -j 2 signoff`` (15:57 to 16:58) then gave SIGNOFF PASS on both levels, and the project's own checks after each level passed (the formal, restructure and power proofs, whose negative runs failed as they must, some of them up to date from earlier runs on the same inputs; X-check, scan simulation, clock report, critical paths, and the floorplan check with 72 of 72 on each layout); make's exit status was 0:
+
+::
+
+    SIGNOFF PASS huningue_83: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS huningue_83_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    huningue_83_eco antenna: 0 nets break an antenna rule
+    huningue_83_eco electrical: slew, capacitance and fanout 0 pins over in func and shift at ss, tt and ff
+
+.. list-table:: Sign-off figures of run main-1 (commit 48a38f9)
+   :header-rows: 1
+
+   * - figure
+     - huningue_83
+     - huningue_83_eco
+   * - power_mw (tt, bench workload)
+     - 182.97
+     - 183.01
+   * - setup_slack_ns
+     - 0.1248
+     - 0.1265
+   * - hold_slack_ns
+     - 0.0653
+     - 0.0653
+   * - wire_length_um
+     - 3.3738e6
+     - 3.3805e6
+   * - cell_area_um2
+     - 5.54e5
+     - 5.54e5
+   * - excepted_endpoints
+     - 1,472
+     - 1,478
+   * - timed_endpoints
+     - 33,755
+     - 33,767
+   * - eco_cells_added_or_moved
+     - 
+     - 0
+
+The drc item took 46.5 minutes (base) and 47.7 minutes (revised) of the sign-off. Both runs had ``--record``, and their rewrite of runs/signoff.csv was not kept: the record stays release 2.0's until release 2.1 is released.
+
+Time on the 15-core machine, step by step: base flow 2 h 48 min, metal ECO 1 h 54 min (layout 19, timing with its two passes 20, antenna 68, final database and GDS 7), sign-off of both levels side by side, with their own checks, 61 minutes. Run one after the other, as ``make -k -j 2 signoff`` runs them, that is about 5 h 40 min with the base sign-off beside the ECO; this build did not run as one command within one session.

@@ -155,18 +155,18 @@ Main's `make signoff` now builds release 2.1's design: the 83.3 MHz grade with e
 | gates beside their SRAM pins, out of the control region and channels | met on trial power-3 | floorplan check 72 of 72 on its placed and clock-tree databases | runs/power21.rst |
 | advance loop with the read gates | met on trial power-3 | at least +2.37 ns at the clock tree (grade83-2: +3.18 with the same estimates) | runs/power21.rst |
 | wire estimate with the kit's resistance per corner | in the flow | routed repair round read 90 slew pins (grade83-2: 246) | runs/power21.rst, runs/build_time.rst |
-| build within a session | open | a clean-checkout base flow (run main-1, commit 651e8d0) took 2 h 48 min from synthesis to GDS with no other run beside it (grade83-2: 5 h 02 under load); the whole `make signoff` has not yet ended within a session | runs/power21.rst, runs/build_time.rst |
-| `power_mw` at most 192 mW, both levels | open | 182.97 mW on the base sign-off of run main-1 (SIGNOFF PASS with `--record`, commit e3b13fa, the record not kept) as on trial power-3, its SRAM share an estimate; the revised level is not yet signed off | runs/power21.rst |
-| revised revision as a metal-only ECO on the new base | open (miss) | `make signoff` of commit 651e8d0 fails `huningue_83_eco` on 14 pins over the slew limit at ss (worst 1.219 ns against 1.0, loads of `weight_store/patch_58_net`, driven by the spare `nor2_1`) in both modes and 2 nets over the antenna rule (453.17 and 464.77 against 400, met2). The ECO's timing step now puts such a net's loads behind a spare buffer and runs twice, and its antenna step checks the rule again after its last route. On run main-1 the layout step's routes left 23 slew pins; the first timing pass stopped on a dont_touch spare (fixed in acd3a43); started again, it moved `patch_69_net` onto a `nor2_8` spare and put the loads of `patch_58_net` and `refill_port/patch_47_net` behind spare buffers, and its route had not ended when this README was written, so the fix is not yet measured and the revised level is not signed off | runs/power21.rst |
+| build within a session | open | run main-1 built main from a clean checkout, but over two sessions and at the commits named in runs/power21.rst: base flow 2 h 48 min to GDS with no other run beside it (grade83-2: 5 h 02 under load), metal ECO 1 h 54 min, sign-off of both levels side by side 61 minutes, about 5 h 40 min in all as `make -k -j 2 signoff` would run it; one `make signoff` of one commit within one session has not run | runs/power21.rst, runs/build_time.rst |
+| `power_mw` at most 192 mW, both levels | met on run main-1 (not recorded) | 182.97 mW (`huningue_83`) and 183.01 mW (`huningue_83_eco`) at tt on the bench's workload, SIGNOFF PASS on both levels with `--record` at commit 48a38f9, the record not kept; the SRAM share is an estimate from the typical SRAM view | runs/power21.rst |
+| revised revision as a metal-only ECO on the new base | met on run main-1 (not recorded) | `huningue_83_eco` SIGNOFF PASS, 30 checks, at commit 48a38f9: 0 nets over the antenna rule, 0 pins over the slew, capacitance and fanout limits in func and shift at every corner, setup +0.127 ns, hold +0.065 ns, 0 cells added or moved, 132 spares used (the layout step's 129, spare buffers `spare_buf_4_321` for the 9 loads of `refill_port/patch_47_net` and `spare_buf_6_272` for the 3 of `weight_store/patch_58_net`, and `spare_diode_2_305` on `net10475`); the project's own checks pass on its layout. `make signoff` of commit 651e8d0 had failed this level on 14 pins over the slew limit at ss (worst 1.219 ns against 1.0) and 2 nets over the antenna rule (453.17 and 464.77 against 400, met2) | runs/power21.rst, runs/6_final_metal83_main1.png |
 | antenna diodes by cause | measured | 6,843 diodes on grade83-2, 4,027 from the 30% margin rounds; a 5% margin gives 3,231 at global route (not yet in the flow) | runs/antenna_diodes.rst |
 
 Open
 ----
 
-- Release 2.1 (above): the clean-checkout `make signoff` at one commit with `--record` and `make release`, the revised level's metal ECO and sign-off, the antenna step's margin and the metal ECO's whole-design routes as runtime levers, two builds of one commit compared, the growth of the sign-off's excepted endpoints (1,472 against 1,356) on power-3, and the hand-off views.
+- Release 2.1 (above): the clean-checkout `make signoff` at one commit within one session with `--record`, and `make release`, the antenna step's margin and the metal ECO's whole-design routes as runtime levers, two builds of one commit compared, the growth of the sign-off's excepted endpoints (1,472 against 1,356) on power-3, and the hand-off views.
 
 - The SRAM paths at ss and ff stay estimates until views of these macros at the sign-off corners exist, and the read path is their largest risk. The kit's older 32x256 macro has a 100 C view whose read delay is about 5.9 to 7.8 ns after the falling edge, against 0.42 ns (activation) and 0.47 ns (weight) in the typical view with the derate. With that delay, the activation read path would miss by about 3.6 to 5.5 ns at 83.3 MHz and by about 2.9 to 4.8 ns at 75 MHz, and the weight read path by about 3.2 to 5.1 ns at 83.3 MHz (integration note, section "SRAM read path", from run grade83-2's sign-off SPEF).
-- A clean-checkout `make signoff` of the grade has not run. It takes about 7 hours on 8 threads, more than a working session allows before it must land. The estimate comes from grade83-2, with about 5 hours to the base revision's GDS (55 minutes to global route, 91 for detailed routing with the flow's antenna route, and 2.5 hours for the repair round, whose second route needed 66 minutes for its last five violations). The base sign-off (57 minutes) then runs beside the metal ECO (about 2 hours with its antenna step as it now runs), followed by the revised sign-off (51 minutes). Instead, a clean-checkout `make -k -j 2 signoff` of commit a84c696 reproduced grade83-2's databases byte for byte up to the first pass of the repair round and was stopped there. The metal ECO ran twice from copies of the same base files in two build folders, and the two runs' wires are equal. Both release 2.0 sign-offs ran in the main build folder, whose stages the Makefile ran at the commits named in runs/grade83.rst.
+- A clean-checkout `make signoff` of the grade has not run as one command within one session. Run main-1 built main from a clean checkout in steps over two sessions: base flow 2 h 48 min, metal ECO 1 h 54 min, sign-off of both levels 61 minutes, about 5 h 40 min as `make -k -j 2 signoff` runs them, which leaves little of a working session before it must land (runs/power21.rst). Before that, a clean-checkout `make -k -j 2 signoff` of commit a84c696 reproduced grade83-2's databases byte for byte up to the first pass of the repair round and was stopped there. The metal ECO ran twice from copies of the same base files in two build folders, and the two runs' wires are equal. Both release 2.0 sign-offs ran in the main build folder, whose stages the Makefile ran at the commits named in runs/grade83.rst.
 - The two levels of release 2.0 ran `--release` at different commits. The base level ran at 02777f0, before the antenna step's last fix, which touches only the revised revision's ECO scripts, and the revised level at 163ab16, the commit that records it.
 - CI takes 21 to 40 minutes, not the 20 that were aimed at, because global placement alone takes most of it.
 
@@ -183,6 +183,7 @@ Known weaknesses
 - The metal ECO's held layout step frees base nets whose wires lie beside the patched spares and routes them again from scratch. At the grade three of those, and one patch net, came out as long met2 wires into the gate with the hop to upper metal next to the driver, and broke the antenna rule. The antenna step mends such nets afterwards. A base net gets its base wire back and keeps it, with the 101 nets beside the two kept wires freed to give way, and other nets are routed on met3 and met4 globally. The layout step that causes them is unchanged, and the freed neighbours add 46 nets with other wires than the base revision's (349 in all).
 - Jumper insertion by `repair_antennas -jumper_only` did not serve in the held session, because it read the session's wires as detailed routing (`GRT-0121`).
 - The spare diodes stand near the change, and the nets that broke the rule at the grade had their gates 198 to 564 um from the nearest one.
+- On run main-1 the metal ECO's antenna step converged only in its last checks: its rounds found 4, 2 and 1 nets over the rule, mostly base nets into the input buffers of the first weight SRAM whose wires the ECO's routes had changed, and after the last route one more net (`net10475`), which took a spare diode 90.3 um away. Each round's free route can move other base nets over the rule; where the last check still finds nets after its three tries, the step ends with a warning and the sign-off's antenna check fails.
 
 ### In the flow
 
